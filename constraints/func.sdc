@@ -64,7 +64,8 @@ set_output_delay -clock dac_fclk -max -40 $dac_outputs
 set_output_delay -clock dac_fclk -min 40 $dac_outputs
 
 # Check each lane against the dac_fclk edge that it leaves with, not the next one, because the DAC wants data and
-# clock edges within 40 ps of each other at the pins and centres its own capture.
+# clock edges within 40 ps of each other at the pins and centres its own capture. The Malatya-BIST specification
+# derives both checks in section "DAC interface timing", and the testbench checks the same edge at the pins.
 set_multicycle_path 0 -setup -to $dac_outputs
 set_multicycle_path -1 -hold -to $dac_outputs
 

@@ -552,6 +552,39 @@ Budgets are at SS with 5% OCV. Paths to and from the macros rest on their typica
 Placed timing at SS, with scan flops, clock gates, OCV and uncertainty, must have a worst slack of −50 ps or better
 before the flow goes on to the clock tree.
 
+DAC interface timing
+~~~~~~~~~~~~~~~~~~~~
+
+The DAC lanes are edge-aligned with ``dac_fclk``. The DAC delays its own copy of each ``dac_fclk`` edge into the
+middle of the data eye, so at its pins it needs only that every lane changes within ±40 ps of the ``dac_fclk`` edge
+that comes with it. There is no cycle of setup time to meet, only a skew between the lanes and their clock.
+
+Both edges come from one ``core_clk`` edge. Edge *n* clocks the DAC port flops, whose outputs change one
+clock-to-output delay later, and the same edge passes through the forwarding path, which is delay-matched to that
+clock-to-output, and leaves as ``dac_fclk`` edge *n*. The path from the ``core_clk`` pin to the shared leaf net is
+common to both and cancels. What is left is the difference between a port flop with its output wire and the forwarding
+path with its wire, and that difference must stay inside the window.
+
+``dac_fclk`` is a generated clock on its output port, and each lane has an output delay against it of −40 ps
+(maximum) and +40 ps (minimum). By default a timer checks setup against the capture edge one period after the
+launch, and hold against the launching edge itself. That would pass a lane that trails its clock by almost a whole cycle,
+which the DAC would take into the wrong word. A setup multicycle of 0 moves the setup check back to edge *n*. The
+hold check follows the setup edge and would then fall on edge *n* − 1, so a hold multicycle of −1 returns it to
+edge *n*. Both checks then compare the data edge with ``dac_fclk`` edge *n* at the pins:
+
+- setup: the data edge comes at most 40 − 30 = 10 ps after the clock edge (30 ps setup uncertainty)
+- hold: the data edge comes at most 40 − 8 = 32 ps before the clock edge (8 ps hold uncertainty)
+
+These are the limits of the DAC lanes in the budget table above. The per-lane table and sign-off's timing measure
+them on the layout.
+
+The testbench checks the same-edge relation at the pins in every run. The RTL has no delays, so every change of
+``dac_data`` or ``dac_valid`` must fall in the time step of the ``dac_fclk`` rising edge that launches it, and never at
+another edge. In mission mode the word also identifies its launching edge, since it is the DFE word sampled two edges
+earlier (see the Malatya-BIST interface, section Mission mode). A word one cycle late therefore fails, although it
+changes on a rising edge. ``tb/run.sh --bad-dac`` builds the testbench with the pins moved one ``dac_fclk`` cycle late
+and then 40 ps late, and the check must fail both runs.
+
 Verification
 ------------
 

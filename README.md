@@ -32,11 +32,11 @@ so those figures are estimates.
 | SLVT share | ≤ 28% of cells | 12.55% routed | met |
 | Routing | no overflow, no DRC marker | overflow 0; 8 router markers (M4 spacing at SRAM pins); antenna 0 | open |
 | Static IR drop | ≤ 3% per rail | VSS 4.88%, VDD 3.43% at 142.0 mW (sign-off) | open |
-| Dwell | two-bin 4,096-sample step in ≤ 2,112 cycles | 2,109 (bench, workload run) | met |
+| Dwell | two-bin 4,096-sample step in ≤ 2,112 cycles | at most 2,109 (bench, workload run) | met |
 | Mission latency | ≤ 3 cycles, DFE pins to DAC pins | 3 (bench, mission run) | met |
-| Bench | every run passes | 9 of 9 runs | met |
+| Bench | every run passes | 9 of 9 runs, with the DAC pin check in each | met |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | met |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors change no output (see Testbench) | met |
 | Scan chains | 16, each in one clock domain | 16 chains shift at their length on the final netlist, 10,942 flops (`make scan-shift`) | met |
 | Sign-off | SIGNOFF PASS in func and shift | SIGNOFF FAIL: 23 checks pass; slack, electrical, ir and routing fail, record stopped, and clocks, run again alone, fails port skew at SS and TT ([Sign-off](runs/signoff.rst)) | open |
 
@@ -70,7 +70,7 @@ needs and does not ship; only its SIGNOFF PASS counts as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model self-check, four-state reset simulation, sign-off's function checks (bench, coverage, mutants), the flow through placement, the floorplan check and its bad-input run, utilization and the SLVT share, and `signoff run --early` on the placed database; 32 min 24 s on 4 threads in a clean clone, over the 20 minutes aimed at, mostly synthesis and placement |
-| `tb/run.sh` | builds the testbench with Verilator and runs every run |
+| `tb/run.sh` | builds the testbench with Verilator and runs every run; `--bad`, `--bad-dac` and `--bad-dwell` are its bad-input runs |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage into `build/flow`; each restarts from the stage whose inputs changed |
 | `make eco` | the scripted ECO stage on the routed database, into the `eco` flow variant (`flow/eco.tcl`) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` whole and the checks below on the layout (`scripts/signoff.sh`); about four hours on 8 threads, with a 38 GB peak in detailed routing |
@@ -85,6 +85,73 @@ needs and does not ship; only its SIGNOFF PASS counts as signed off.
 The SDC sets no `set_max_transition -clock_path`, so the project has no clock-slew script of its own; sign-off's
 clocks check judges the clock-pin slew. `make signoff` has not yet been run whole from a clean checkout: its stages
 were run one by one in this checkout, as the run records say.
+
+## Testbench
+
+The testbench in `tb/` drives the block through its ports alone and checks it against the reference model's cases in
+`tests/cases`. `tb/run.sh` runs the nine runs that `design.json` lists, as sign-off's bench check does. Two runs
+measure the release figures, and each prints its figure on a line of its own and fails if the figure is over its
+limit:
+
+| Line | Measured from | Limit | Result | Run |
+|---|---|---|---|---|
+| `FIGURE mission_latency_cycles N` | the `core_clk` edge that samples a word at the DFE pins to the first edge at which the DAC pins show it (Malatya-BIST interface, section Mission mode) | 3 | 3 | `mission` |
+| `FIGURE dwell_cycles N` | the start *T* of a two-bin step with a 4,096-sample dwell and a settle count of 28 to its last result word written (Malatya-BIST specification, section Steps) | 2,112 | at most 2,109 | `workload` |
+
+The dwell is bracketed by polling `STEPS_WRITTEN`, so the figure is an upper bound. The workload run places the last
+result word of its 11 steps after more than 2,084.8 and at most 2,108.8 core cycles. Sign-off reads the two lines as
+`bench_mission_latency_cycles` and `bench_dwell_cycles`. `tb/run.sh --bad-dwell` holds the workload run to a limit
+of 2,100 cycles, and it fails with `two-bin 4,096-sample step may take 2108.8 core cycles to its last result word,
+limit 2100`. The latency limit fails in the late-pin run below.
+
+Every run also checks the DAC pins against the forwarded clock. A change of `dac_data` or `dac_valid` must fall in
+the time step of the `dac_fclk` rising edge that launches it, and in mission mode the new word must be the DFE word
+sampled two edges earlier. The Malatya-BIST specification derives this same-edge relation in section DAC interface
+timing. `tb/run.sh --bad-dac` builds the testbench with the pins moved off their edge, and the check rejects both
+runs:
+
+| Bad input | First report | Off their edge |
+|---|---|---|
+| pins one `dac_fclk` cycle late | `DAC pins changed to 0x01b3ac98 at dac_fclk edge 127, which launches the DFE word 0x103a0788`, then `mission latency 4 cycles, limit 3` | 1,641 of 2,367 changes |
+| pins 40 ps late | `DAC pins changed to 0x07985aa5 40 ps after the dac_fclk rising edge at 122500 ps` | 2,368 of 2,368 changes |
+
+The late pins change on a rising edge, so only the mission word shows that they are off their edge. Outside mission
+mode the check has no word to compare, and it judges the time step alone.
+
+Sign-off's mutant check, run with `--only bench,mutants,coverage` on this testbench, catches 28 of 30 mutants drawn
+over all modules and 18 of 20 in control logic. The four survivors change no output for any input that the interface
+allows, so no test can catch them:
+
+| Mutant | Line | Change |
+|---|---|---|
+| 13 | `rtl/nco.sv`, line 21 | bit 0 of the next `phase_b` inverted, in bin 1 |
+| 17 | `rtl/clock_gate.sv`, line 10 | test enable of tone 1's clock gate stuck at 1 |
+| 96 | `rtl/ahb_slave.sv`, line 162 | `!acknowledge_seen` dropped from the write data load |
+| 99 | `rtl/analyzer_bin.sv`, line 137 | reset of `end_line` removed, in bin 1 |
+
+Mutant 13 toggles bit 0 of the phase in every cycle. The rotations read only phase bits 31:10, and bit 0 never
+carries into bit 1, because the NCO advances by twice the increment, an even number. The bit-0 phase registers
+therefore serve no function. The synthesized netlist still holds the bit-0 register of `phase_b` in each of the
+four NCOs, since `nco` is kept as a level of its own, and the routed netlist of the base flow variant holds none.
+
+Mutant 17 keeps tone 1's pipelines clocked while no step runs. Their outputs are then masked, because the mixer
+zeroes every sample while the tone valid line is low, and a step start reloads the NCO and amplitude and flushes the
+pipeline before valid rises 11 cycles later. The gate serves power alone, not the samples.
+
+Mutant 96 also loads `hwdata` in the wait cycles in which the previous acknowledge is still seen. AHB-Lite requires
+the master to hold the data of a write through its wait states, so every extra load writes the same word that the
+final load writes. The core ignores the write data of a read, and takes the write data only when the raised request
+reaches it. The term changes no output for a
+master that keeps that rule. It costs no logic of its own, since the same condition raises the request.
+
+Mutant 99 leaves `end_line`, the 13-stage dwell end line of bin 1, out of the core reset. The synchronized reset
+lasts at least 31 edges at the minimum `core_rst_n` length of 32 cycles, the bin's clock gate is held open while it
+lasts, and the sequencer's `dwell_end` is 0 from the first reset edge. The line has therefore shifted out every bit
+by its 14th edge, with or without the reset. The bin's result registers may load a partial sum during the reset, but
+they load again at the edge that raises `result_ready`, so the result writer never reads that value. The reset of
+`end_line`, a two-input gate at each of its 13 flops in each bin of the routed netlist, serves no function at the
+specified reset length.
+It would matter only for a core reset shorter than 14 cycles.
 
 ## Documents
 
