@@ -62,6 +62,7 @@ check-floorplan-bad: place
 		{ echo "check-floorplan-bad: the check failed, but not on the macro orientation"; exit 1; }
 	@echo "check-floorplan-bad: the check rejected the rotated macro, as it must"
 
+
 clean:
 	rm -rf $(FLOW_WORK)
 
@@ -89,7 +90,7 @@ $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/post_
 	rm -f $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/forward_lanes.tcl flow/forward_size.tcl \
-		flow/adc_branch.tcl
+		flow/adc_branch.tcl flow/test_clocks.tcl flow/shift_hold.tcl
 	$(ORFS) vars
 	mkdir -p $(FORWARD)
 	$(FLOW_OBJECT_VARS) DATABASE=$< TIMING_CORNER=slow TABLE=$(FORWARD)/slow.txt $(OPENROAD) flow/forward_lanes.tcl
@@ -97,6 +98,8 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/forward_lanes.tcl fl
 	DATABASE=$< SIZED_DATABASE=$@ SLOW_TABLE=$(FORWARD)/slow.txt FAST_TABLE=$(FORWARD)/fast.txt \
 		$(OPENROAD) flow/forward_size.tcl
 	$(FLOW_OBJECT_VARS) DATABASE=$@ $(OPENROAD) flow/adc_branch.tcl
+	$(FLOW_OBJECT_VARS) DATABASE=$@ $(OPENROAD) flow/test_clocks.tcl
+	$(FLOW_OBJECT_VARS) DATABASE=$@ $(OPENROAD) flow/shift_hold.tcl
 	$(MAKE) --no-print-directory forward-lanes
 
 # Per-lane DAC figures against dac_fclk, one corner at a time

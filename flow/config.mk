@@ -76,9 +76,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(SDC_FILE)
 # Clusters of up to 30 sinks within 100 um and BUFx8 to BUFx24 buffers cut the stock tree's insertion delay by
 # about 30 ps at SS. The trunk rule is applied after repair, in POST_CTS_TCL.
+# SLVT tree buffers take about a fifth off each level's delay at SS; the tree's few hundred cells barely move the
+# SLVT share.
+export CTS_BUFFER_VT ?= SL
+export CTS_CLUSTER_DIAMETER ?= 100
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_$(CTS_BUFFER_VT)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-	-buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
-	-sink_clustering_size 30 -sink_clustering_max_diameter 100
+	-buf_list {BUFx8_ASAP7_75t_$(CTS_BUFFER_VT) BUFx12_ASAP7_75t_$(CTS_BUFFER_VT) BUFx16f_ASAP7_75t_$(CTS_BUFFER_VT)} \
+	-root_buf $(CTS_ROOT_BUFFER) -sink_clustering_size 30 -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) $(CTS_EXTRA_ARGS)
 
 # Global routing
 # The first detailed-route pass left 31,719 markers, mostly on M2, while M4 to M7 carried a fifth of the wire.

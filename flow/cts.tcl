@@ -33,28 +33,81 @@ set forward_input [[$block findInst u_dac/u_forward_0] findITerm A]
 $forward_input disconnect
 [$forward_input getInst] setDoNotTouch 1
 
-# Stand each clock gate at the centre of its registers
-# The tree builder moves a gate to the root of its own tree only while the clock mux can move too, so with the
-# mux held at its pin the gates stay where global placement left them, up to 90 um from their trees (118 ps on
-# an ICGx1 output at SS in a trial tree). They are moved here to the centre of their sinks' bounding box.
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
+# Split a list of {iterm x y name} sinks into a number of compact groups
+# Each cut runs across the longer side of the group's bounding box, in proportion to the groups on either side.
+proc split_sinks {sinks count} {
+    if {$count <= 1} {
+        return [list $sinks]
     }
-    set xs {}
-    set ys {}
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis [lsort -dictionary -index 3 $sinks]]
+    set first_count [expr {$count / 2}]
+    set cut [expr {round(double([llength $sinks]) * $first_count / $count)}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $first_count] \
+        [split_sinks [lrange $sorted $cut end] [expr {$count - $first_count}]]]
+}
+
+# Clone each clock gate once per region of its registers
+# One ICGx1 below the whole of a bin or tone unit (up to 2,502 registers over most of the die) puts four or five
+# buffer levels below the gate, one level more than the ungated registers get, so the tree builder delays
+# every other branch to match. A clone per region of at most CLOCK_GATE_SINKS registers, at the centre of its
+# region, gives gated and ungated registers the same depth. Clones share the gate's clock, enable and test
+# enable nets, so each gated clock is unchanged.
+set gate_sinks [expr {[info exists ::env(CLOCK_GATE_SINKS)] ? $::env(CLOCK_GATE_SINKS) : 320}]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates [$inst getName]
+    }
+}
+set gates [lsort -dictionary $gates]
+foreach name $gates {
+    set gate [$block findInst $name]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated_net getITerms] {
         if {[$iterm isInputSignal]} {
             lassign [[$iterm getInst] getLocation] x y
-            lappend xs $x
-            lappend ys $y
+            lappend sinks [list $iterm $x $y [[$iterm getInst] getName]]
         }
     }
-    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-    $inst setLocation $x $y
-    puts [format "Clock gate %s at %.3f %.3f um for %d sinks" [$inst getName] [microns $x] [microns $y] [llength $xs]]
+    set count [expr {max(1, int(ceil(double([llength $sinks]) / $gate_sinks)))}]
+    set index 0
+    foreach group [split_sinks $sinks $count] {
+        if {$index == 0} {
+            set clone $gate
+        } else {
+            set clone [odb::dbInst_create $block [$gate getMaster] "${name}_clone_$index"]
+            foreach iterm [$gate getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {$pin != "GCLK" && [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} {
+                    [$clone findITerm $pin] connect [$iterm getNet]
+                }
+            }
+            set clone_net [odb::dbNet_create $block "[$gated_net getName]_clone_$index"]
+            $clone_net setSigType CLOCK
+            [$clone findITerm GCLK] connect $clone_net
+            foreach sink $group {
+                [lindex $sink 0] disconnect
+                [lindex $sink 0] connect $clone_net
+            }
+        }
+        set xs [lmap sink $group {lindex $sink 1}]
+        set ys [lmap sink $group {lindex $sink 2}]
+        set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        puts [format "Clock gate %s at %.3f %.3f um for %d sinks" [$clone getName] [microns $x] [microns $y] \
+            [llength $group]]
+        incr index
+    }
 }
+global_connect
 
 # Put the core_clk scan clock mux at its pin, with the tree's root buffer beside it
 # Global placement leaves the mux near the middle of the die, so the port's driver charges some 90 um of wire
@@ -75,7 +128,7 @@ set inverter [$block findInst u_core_clock_mux/u_select_inverter]
 set mux_output [[$and_or findITerm Y] getNet]
 set root_input [odb::dbNet_create $block core_clock_root_input]
 $root_input setSigType CLOCK
-set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] core_clock_root]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] core_clock_root]
 [$and_or findITerm Y] disconnect
 [$and_or findITerm Y] connect $root_input
 [$root findITerm A] connect $root_input

@@ -4,7 +4,8 @@
 # filled .odb beside its .sdc). SLOW_SPEF and FAST_SPEF may name the input's parasitics, and ECO_SETUP_MARGIN and
 # ECO_HOLD_MARGIN (ps) replace the flow's margins. ECO_DAC_BUFFER names the master that every DAC lane's output
 # buffer takes (default BUFx2_ASAP7_75t_L, empty to leave the lanes). Writes 6_1_fill.odb and 6_1_fill.sdc into
-# the variant's results. Timing is judged and repaired with the flow's own constraints, read with the tree built.
+# the variant's results. ECO_MODE names the constraints that it repairs with: func (default), the flow's own, or
+# shift, the sign-off shift mode. Timing is judged in both, with the tree built.
 
 source $::env(FLOW_VARS)
 source $::env(FLOW_HOME)/scripts/util.tcl
@@ -23,7 +24,12 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
     set hold_margin $::env(ECO_HOLD_MARGIN)
 }
-puts "eco: $database, setup margin $setup_margin ps, hold margin $hold_margin ps"
+set mode_sdcs [dict create func $::env(PROJECT_DIR)/flow/flow.sdc shift $::env(PROJECT_DIR)/constraints/shift.sdc]
+set repair_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+if {![dict exists $mode_sdcs $repair_mode]} {
+    utl::error FLW 968 "ECO_MODE $repair_mode is neither func nor shift"
+}
+puts "eco: $database, repair in $repair_mode mode, setup margin $setup_margin ps, hold margin $hold_margin ps"
 
 # Print the elapsed time with a progress line
 proc progress {text} {
@@ -58,30 +64,32 @@ proc extract_spef {name database spef} {
 # Report a database's worst setup and hold slack, one corner loaded in each session
 # With several corners loaded, a generated clock's latency mixes them, so each corner is judged alone.
 proc judge {stage database spefs} {
-    foreach corner $::corners {
-        set commands {}
-        foreach library $::env([string toupper $corner]_LIB_FILES) {
-            lappend commands [list read_liberty $library]
+    dict for {mode mode_sdc} $::mode_sdcs {
+        foreach corner $::corners {
+            set commands {}
+            foreach library $::env([string toupper $corner]_LIB_FILES) {
+                lappend commands [list read_liberty $library]
+            }
+            lappend commands [list read_db $database]
+            lappend commands {set ::clock_tree_built 1}
+            lappend commands [list source $mode_sdc]
+            lappend commands [list read_spef [dict get $spefs $corner]]
+            lappend commands [list set label [format "eco: %-6s %-4s %-5s" $stage $corner $mode]]
+            lappend commands {set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]}
+            lappend commands {set setup_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]}
+            lappend commands {set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]}
+            lappend commands {set hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]}
+            lappend commands {puts [format "%s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps TNS %10.1f ps" \
+                $label $setup $setup_total $hold $hold_total]}
+            set result [run_session "eco_judge_${stage}_${corner}_$mode" $commands]
+            set line [lsearch -inline -regexp [split $result \n] "^eco: $stage +$corner +$mode "]
+            if {$line == ""} {
+                puts $result
+                utl::error FLW 961 "no $stage timing at the $corner corner in $mode mode"
+            }
+            puts $line
+            lappend ::judgement $line
         }
-        lappend commands [list read_db $database]
-        lappend commands {set ::clock_tree_built 1}
-        lappend commands [list source $::env(PROJECT_DIR)/flow/flow.sdc]
-        lappend commands [list read_spef [dict get $spefs $corner]]
-        lappend commands [list set label [format "eco: %-6s %-4s" $stage $corner]]
-        lappend commands {set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]}
-        lappend commands {set setup_total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]}
-        lappend commands {set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]}
-        lappend commands {set hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]}
-        lappend commands {puts [format "%s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps TNS %10.1f ps" \
-            $label $setup $setup_total $hold $hold_total]}
-        set result [run_session "eco_judge_${stage}_$corner" $commands]
-        set line [lsearch -inline -regexp [split $result \n] "^eco: $stage +$corner "]
-        if {$line == ""} {
-            puts $result
-            utl::error FLW 961 "no $stage timing at the $corner corner"
-        }
-        puts $line
-        lappend ::judgement $line
     }
 }
 
@@ -112,7 +120,7 @@ foreach corner $corners {
 }
 read_db $database
 set ::clock_tree_built 1
-source $::env(PROJECT_DIR)/flow/flow.sdc
+source [dict get $mode_sdcs $repair_mode]
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
     source $::env(LAYER_PARASITICS_FILE)
 } else {

@@ -35,6 +35,7 @@ lassign [field_box] field_x1 field_y1 field_x2 field_y2
 set master [[ord::get_db] findMaster $::field_master]
 set macro_width [$master getWidth]
 set macro_height [$master getHeight]
+set row_gap [dbu $::field_row_gap]
 set channels {}
 set index 0
 foreach entry $field_macros {
@@ -43,7 +44,7 @@ foreach entry $field_macros {
     set row [expr {$index % $::field_rows}]
     set x [expr {$field_x2 - $macro_width - $column * ($macro_width + $channel)}]
     set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
-    set y [expr {$field_y2 - ($row + 1) * $macro_height}]
+    set y [expr {$field_y2 - ($row + 1) * $macro_height - $row * $row_gap}]
     set y [expr {$y / $y_grid * $y_grid}]
     puts "Place [$inst getName] at [microns $x] [microns $y] R0"
     $inst setOrient R0

@@ -17,7 +17,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7
 
 # Upper mesh, with the block pins on M9
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+# Double the M8 straps, which carry the current from the bump columns east to the SRAM field
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
 
 # Via stacks; the cut pitches keep V6 and V8 arrays within the spacing rules of the deck
@@ -34,3 +35,8 @@ set keepout_y $::env(MACRO_ROWS_HALO_Y)
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_128x64} -voltage_domains CORE \
     -halo [list $keepout_x $keepout_y $keepout_x $keepout_y]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# Add M7 straps over the macros, which draw over half the block's current, and leave M7 over the logic as it is
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 1.0
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}

@@ -51,8 +51,81 @@ proc register_loads {net} {
     return $count
 }
 
-# Find the levels of the ungated core_clk tree above its leaves, up to the clock mux
+# Return the mean arrival at SS of the register clock pins on a list of nets
+proc mean_register_arrival {nets} {
+    set total 0.0
+    set count 0
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            if {[register_clock_pin $iterm]} {
+                set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+                incr count
+            }
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+# Take out the register tree's delay buffers that make its registers later than the gated ones
+# The tree builder balances the ungated register tree against the clock gates' trees with a chain of delay
+# buffers, and in the trial tree left the ungated registers 22 ps later on average than the gated ones. These
+# are the port registers, which must lie within 50 ps of the mean arrival. Each buffer of the chain nearest the
+# register tree is removed while that brings the two means closer.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
 set core_root [[[$block findInst u_core_clock_mux/u_and_or] findITerm Y] getNet]
+set ungated_nets [tree_nets $core_root 0]
+set gated_leaves {}
+foreach net [tree_nets $core_root 1] {
+    if {[register_loads $net] > 0 && [lsearch -exact $ungated_nets $net] < 0} {
+        lappend gated_leaves $net
+    }
+}
+while {1} {
+    set leaves {}
+    foreach net [tree_nets $core_root 0] {
+        if {[register_loads $net] > 0} {
+            lappend leaves $net
+        }
+    }
+    set ungated_mean [mean_register_arrival $leaves]
+    set gated_mean [mean_register_arrival $gated_leaves]
+    puts [format "core_clk registers, ungated mean %.1f ps, gated mean %.1f ps at SS" $ungated_mean $gated_mean]
+    set driver [net_driver [lindex $leaves 0]]
+    set chain_buffer "NULL"
+    while {$driver != "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set inst [$driver getInst]
+        if {[string match delaybuf_* [$inst getName]] && [llength [[$driver getNet] getITerms]] == 2} {
+            set chain_buffer $inst
+            break
+        }
+        set driver [net_driver [[$inst findITerm A] getNet]]
+    }
+    if {$chain_buffer == "NULL"} {
+        break
+    }
+    set input_net [[$chain_buffer findITerm A] getNet]
+    set output_net [[$chain_buffer findITerm Y] getNet]
+    set before [get_property [get_pins "[$chain_buffer getName]/Y"] arrival_max_rise]
+    set step [expr {$before - [get_property [get_pins "[$chain_buffer getName]/A"] arrival_max_rise]}]
+    if {$ungated_mean - $gated_mean < $step / 2} {
+        break
+    }
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] != $chain_buffer} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    puts [format "Removed %s (%.1f ps) from the register tree's delay chain" [$chain_buffer getName] $step]
+    odb::dbInst_destroy $chain_buffer
+    odb::dbNet_destroy $output_net
+    estimate_parasitics -placement
+}
+
+# Find the levels of the ungated core_clk tree above its leaves, up to the clock mux
 set leaves {}
 foreach net [tree_nets $core_root 0] {
     if {[register_loads $net] > 0} {
@@ -187,19 +260,24 @@ $forward_input connect $dac_leaf_net
 [$forward_input getInst] setDoNotTouch 1
 puts "DAC port flops and u_dac/u_forward_0 on $dac_leaf, [llength [$dac_leaf_net getITerms]] pins"
 
-# Keep the DAC lanes as they are
-# Each lane, from its port flop to its pin, is matched against the forwarding path by flow/forward_size.tcl, so
-# timing repair must not buffer or resize it. The port flops are kept only after this stage's repair, because
-# the scan chains pass through them and their scan inputs may still need hold buffers.
+# Give every DAC lane the same output buffer and keep the lanes as they are
+# Placement repair sized 23 of the 29 output buffers to BUFx6f and left six at BUFx2, about 17 ps apart at SS,
+# which is wider than the window leaves for one forwarding path. Each lane, from its port flop to its pin, is
+# matched against the forwarding path by flow/forward_size.tcl, so timing repair must not buffer or resize it.
+# The port flops are kept only after this stage's repair, because the scan chains pass through them and their
+# scan inputs may still need hold buffers.
+set dac_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set kept 0
 foreach inst $dac_flops {
     set net [[$inst findITerm QN] getNet]
+    set last "NULL"
     while {$net != "NULL" && [llength [$net getBTerms]] == 0} {
         set next "NULL"
         foreach iterm [$net getITerms] {
             set output [[$iterm getInst] findITerm Y]
             if {![$iterm isOutputSignal] && $output != "NULL"} {
-                [$iterm getInst] setDoNotTouch 1
+                set last [$iterm getInst]
+                $last setDoNotTouch 1
                 set next [$output getNet]
                 $next setDoNotTouch 1
             }
@@ -209,6 +287,14 @@ foreach inst $dac_flops {
     if {$net != "NULL"} {
         $net setDoNotTouch 1
         incr kept
+    }
+    if {$last == "NULL" || ![regexp {^BUF} [[$last getMaster] getName]]} {
+        utl::error FLW 944 "DAC lane of [$inst getName] ends in no output buffer"
+    }
+    if {[$last getMaster] != $dac_buffer} {
+        $last setDoNotTouch 0
+        $last swapMaster $dac_buffer
+        $last setDoNotTouch 1
     }
 }
 if {$kept != 29} {
@@ -229,8 +315,6 @@ while {$net != "NULL"} {
 }
 
 # Time the built tree
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # Find the median arrival of the core_clk registers at SS

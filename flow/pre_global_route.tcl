@@ -28,3 +28,19 @@ foreach net [$block getNets] {
     }
 }
 puts "Clock trunk rule narrowed to double spacing on $narrowed nets"
+
+# Drop the pin-access catalogue once the guides are written
+# Repair in this stage updates the access points of the cells that it adds or moves, and those updates do not repeat
+# exactly. Two runs from the same tree database differed only in a duplicated back-reference of one hold buffer in
+# this catalogue (runs record "Repeatability"). The detailed router computes pin access again from the placement,
+# so the catalogue is dropped before 5_1_grt.odb is written.
+proc drop_pin_access {args} {
+    set block [ord::get_db_block]
+    set dropped 0
+    foreach access_point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $access_point
+        incr dropped
+    }
+    puts "Pin-access catalogue dropped: $dropped access points"
+}
+trace add execution write_guides leave drop_pin_access

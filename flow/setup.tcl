@@ -7,6 +7,9 @@ set ::field_columns 4
 set ::field_rows 3
 set ::channel_width 8.0
 set ::field_clearance 10.0
+# One M4 track between the stacked field macros, so that a wire on a macro's lowest read-data pin keeps the wide-metal
+# spacing from the macro below
+set ::field_row_gap 0.048
 
 # Macro pins are on M4, so macro origins sit on its track pitch
 set ::macro_y_grid 0.048
@@ -43,7 +46,7 @@ proc field_box {} {
     set core [$block getCoreArea]
     set master [[ord::get_db] findMaster $::field_master]
     set width [expr {$::field_columns * ([$master getWidth] + [dbu $::channel_width])}]
-    set height [expr {$::field_rows * [$master getHeight]}]
+    set height [expr {$::field_rows * [$master getHeight] + ($::field_rows - 1) * [dbu $::field_row_gap]}]
     set grid [dbu $::macro_y_grid]
     set y1 [expr {([$core yMin] + [$core yMax] - $height) / 2 / $grid * $grid}]
     return [list [expr {[$core xMax] - $width}] $y1 [$core xMax] [expr {$y1 + $height}]]

@@ -1,0 +1,135 @@
+Repeatability of global routing
+===============================
+
+The global-route database ``5_1_grt.odb`` that was routed in detail (run record "Detailed route", checksum
+``f1e4160a``) and the one rebuilt later by ``make final`` from the same tree database (``4_1_cts.odb`` at
+``51162a98``) did not have the same checksum. The rebuild gave ``54186b02``. The checksums here are the first eight
+hex digits of the SHA-1 that the flow prints for each stage in its logs. This record shows that the inputs were the
+same, that the two databases differ only in the pin-access data that global routing keeps, and how the stage now
+writes a database that repeats.
+
+Inputs
+------
+
+Both runs routed globally with ``NUM_CORES=8``. The pin access pass took 27 min 36 s and 31 min 38 s of processor
+time in 3 min 28 s and 3 min 59 s, so both used eight threads. The history shows no change between them to a file
+under ``flow/`` or ``constraints/`` that the stage reads. The only change to ``flow/config.mk`` was the final report
+hook, which made the Makefile rebuild the tree stage. The steps that write ``4_cts.odb`` from ``4_1_cts.odb``
+(forwarding path sizing and the ADC branch) printed the same lines both times, and so did the global-route stage
+itself, apart from run times:
+
+.. code-block:: text
+
+   [INFO GRT-0018] Total wirelength: 711716 um
+   [INFO RSZ-0038] Inserted 3 buffers in 2 nets.
+   [INFO RSZ-0040] Inserted 2 buffers.
+   [INFO RSZ-0032] Inserted 442 hold buffers.
+
+The stage was then run four times in a work area of its own. Each run started from a copy of the base variant's
+current ``4_cts.odb`` (``57ebb2d0``, the file that the rebuild read) and ``4_cts.sdc``, with ``NUM_CORES=4`` and
+one run at a time. Repeats 1 and 2 gave the routed checksum. The input had not changed, and the thread count makes
+no difference here, since four and eight threads gave the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Threads
+     - Hook
+     - ``5_1_grt.odb``
+     - ``route.guide``
+     - Stage time
+   * - ``make route`` (routed in detail)
+     - 8
+     - before the fix
+     - ``f1e4160a``
+     - not kept
+     - 9 min 57 s
+   * - ``make final`` (rebuild)
+     - 8
+     - before the fix
+     - ``54186b02``
+     - ``8874230c``
+     - 10 min 26 s
+   * - repeat 1
+     - 4
+     - before the fix
+     - ``f1e4160a``
+     - ``8874230c``
+     - 22 min 1 s
+   * - repeat 2
+     - 4
+     - before the fix
+     - ``f1e4160a``
+     - ``8874230c``
+     - 22 min 51 s
+   * - repeat 3
+     - 4
+     - with the fix
+     - REPEAT3
+     - ``8874230c``
+     - TIME3
+   * - repeat 4
+     - 4
+     - with the fix
+     - REPEAT4
+     - ``8874230c``
+     - TIME4
+
+What differs
+------------
+
+``54186b02`` and ``f1e4160a`` were each written out as DEF, with the guides of every net, the preferred access point
+of every instance pin and the object ids of every instance and net. All four listings are identical (412,341 DEF
+lines, 1,017,476 guide lines, 419,878 access points). The two ``route.guide`` files are also identical. A byte
+comparison of the databases finds two places only. Each is the list of instance pins that use one access point of
+``BUFx2_ASAP7_75t_L`` (pins A and Y). The list holds 1,313 entries in ``54186b02`` and 1,312 in ``f1e4160a``. The
+extra entry is a second reference to ``hold10134/A`` or ``hold10134/Y``, a hold buffer that repair inserted in this
+stage, so the database is 8 bytes longer. When all 12,330 access points are destroyed in both databases and both
+are written again, they have the same checksum (``4a477f8c``).
+
+Cause
+-----
+
+Repair in this stage works on global-route parasitics. After each change the detailed router's pin-access engine
+updates the access points of the cells that were added or moved, and it appends each pin to its access point's
+list without checking for an entry that is already there. A cell that is included in one extra update is listed
+twice. In the rebuild, ``hold10134`` was included in one more update than in the other three runs. The rebuild ran
+while the ECO stage ran on four threads beside it (run record "Sign-off"), and the three runs on a quieter machine
+agree. Thread scheduling under load is the likely reason, but the exact race in the tool was not traced. The
+guides, the placement and the netlist do not depend on it.
+
+Fix
+---
+
+``flow/pre_global_route.tcl`` now attaches a step to ``write_guides``. The flow calls that command once, right
+before it writes ``5_1_grt.odb``, and the step destroys every access point in the block. The stage log of repeat 3
+shows the hook's three steps:
+
+.. code-block:: text
+
+   Global-route adjustment: M2 0.50, M3 0.40, M4 0.25, M5 to M7 0.20
+   Clock trunk rule narrowed to double spacing on 93 nets
+   Pin-access catalogue dropped: 12330 access points
+
+The detailed router computes pin access again from the placement. Its log for the routed run shows a full pin access
+pass (468 unique instances, 72,728 groups) on a database that still held the catalogue.
+
+With the fix, repeats 3 and 4 match each other. They also match ``4a477f8c``, the checksum of both earlier databases
+with their access points destroyed, so, apart from the dropped catalogue, the new database is the one that was
+routed in detail. Their stage logs agree line for line with those of repeats 1 and 2, apart from run times and the
+new line.
+
+What was not checked
+--------------------
+
+- Detailed routing was not run on a database written with the fix (it takes about 1 h 36 min and 38 GB). That
+  its result is unchanged rests on the router computing pin access again, not on a run.
+- The scripts that route ``5_1_grt.odb`` again for parasitics (``GLOBAL_ROUTE=1`` with ``make timing``,
+  ``make forward-lanes``, ``make clock-tree-report`` and ``make converter-lanes``) now route without stored access
+  points, so their figures can move slightly from those in earlier records. They were not run again.
+- Only the global-route stage was repeated. The tree stage gave ``51162a98`` in both of its runs, but the detailed
+  route, fill and final stages were not repeated.
+- The step depends on the flow calling ``write_guides`` once, just before it writes the database. A later version
+  of the flow scripts that drops or moves that call would write the catalogue again, so the stage log should show
+  the ``Pin-access catalogue dropped`` line.
