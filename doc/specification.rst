@@ -508,16 +508,32 @@ Power grid
    * - M1, M2
      - followpin rails
    * - M5, M6
-     - straps
-   * - M8, M9
-     - mesh, with the supply pins on M9
+     - straps at a 5.4 um pitch
+   * - M7
+     - straps at a 21.6 um pitch over the logic and 10.8 um over the SRAMs
+   * - M8
+     - mesh at a 5.4 um pitch, which carries the current from the bump columns to the SRAM field
+   * - M9
+     - mesh at a 10.8 um pitch, with the supply pins
    * - M1 to M7
      - signal routing
 
-For the IR analysis each rail is fed at points on its M9 straps under an assumed bump grid of 50 x 50 um, with VDD
-and VSS offset by 25 um. Each 256x64 macro draws 3 mW and each 128x64 macro 2 mW, 40 mW for the 14. The cells draw
-what the workload run's activity gives. The static drop must stay within 3% of the supply on each rail. The macros
-enter as abstracts, so drops at their pins are estimates.
+The block is fed as it will be in the chip, from a flip-chip bump array. Each rail has a bump every 50 um in x and
+y, and the VSS bumps sit 25 um from the VDD bumps in both directions. The array is centred on the die, so each rail
+has 5 x 4 bumps on this outline. Each bump has a 16 um pad, and every M9 strap of the bump's rail is fed along the
+length that the pad covers, 288 feed points on each rail. ``flow/power_sources.tcl`` writes the points from the
+floorplanned database. Where the block lands on the chip's array is decided at the top level, and the run record
+"Power grid and IR drop" also estimates the drop with the VDD and VSS sites swapped.
+
+The drops of the two levels add, so the chip's static budget is shared between them. The chip's budget is taken as
+5% of the supply on each rail (35 mV at 0.7 V). The block takes 3% (21 mV), from ideal supplies at its bump pads to
+the worst cell or macro pin. The top level takes the other 2% (14 mV), from the package through the bumps and its
+own metal to the block's pads, at the block's current of about 200 mA on each rail. Dynamic drop is outside both
+shares and is not analysed at either level.
+
+The cells draw what the workload run's activity gives. Each macro draws its Liberty power at that activity, and the
+analysis adds 3 mW to each 256x64 macro and 2 mW to each 128x64 macro for the array current that the typical-only
+Liberty does not carry. The macros enter as abstracts, so drops at their pins are estimates.
 
 Threshold voltages
 ------------------

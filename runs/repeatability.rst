@@ -66,38 +66,39 @@ no difference here, since four and eight threads gave the same database.
    * - repeat 3
      - 4
      - with the fix
-     - REPEAT3
+     - ``4a477f8c``
      - ``8874230c``
-     - TIME3
+     - 19 min 25 s
    * - repeat 4
      - 4
      - with the fix
-     - REPEAT4
+     - ``4a477f8c``
      - ``8874230c``
-     - TIME4
+     - 18 min 55 s
 
 What differs
 ------------
 
 ``54186b02`` and ``f1e4160a`` were each written out as DEF, with the guides of every net, the preferred access point
 of every instance pin and the object ids of every instance and net. All four listings are identical (412,341 DEF
-lines, 1,017,476 guide lines, 419,878 access points). The two ``route.guide`` files are also identical. A byte
-comparison of the databases finds two places only. Each is the list of instance pins that use one access point of
-``BUFx2_ASAP7_75t_L`` (pins A and Y). The list holds 1,313 entries in ``54186b02`` and 1,312 in ``f1e4160a``. The
+lines, 1,017,476 guide lines, 419,878 preferred access points). The two ``route.guide`` files are also identical. A
+byte comparison of the databases finds two places only. Each is the list of instance pins that use one access point
+of ``BUFx2_ASAP7_75t_L`` (pins A and Y). The list holds 1,313 entries in ``54186b02`` and 1,312 in ``f1e4160a``. The
 extra entry is a second reference to ``hold10134/A`` or ``hold10134/Y``, a hold buffer that repair inserted in this
-stage, so the database is 8 bytes longer. When all 12,330 access points are destroyed in both databases and both
-are written again, they have the same checksum (``4a477f8c``).
+stage, so the database is 8 bytes longer. When all 12,330 access points are destroyed in both databases and both are
+written again, they have the same checksum (``4a477f8c``).
 
 Cause
 -----
 
 Repair in this stage works on global-route parasitics. After each change the detailed router's pin-access engine
-updates the access points of the cells that were added or moved, and it appends each pin to its access point's
-list without checking for an entry that is already there. A cell that is included in one extra update is listed
-twice. In the rebuild, ``hold10134`` was included in one more update than in the other three runs. The rebuild ran
-while the ECO stage ran on four threads beside it (run record "Sign-off"), and the three runs on a quieter machine
-agree. Thread scheduling under load is the likely reason, but the exact race in the tool was not traced. The
-guides, the placement and the netlist do not depend on it.
+updates the access points of the cells that were added or moved, and it appends each pin to its access point's list
+without checking for an entry that is already there. In the rebuild the ids of the pins of ``hold10134`` stand twice
+in the list. Either that buffer, or an earlier buffer that held the same ids and was removed again during repair,
+was included in one more update than in the other three runs. The rebuild ran while the ECO stage ran beside it on
+four threads (run record "Sign-off"). Thread scheduling is the likely reason, since nothing else differs, but the
+exact race in the tool was not traced, and the repeats here, which also shared the machine with other jobs, did not
+show it. The guides, the placement and the netlist do not depend on it.
 
 Fix
 ---
