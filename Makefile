@@ -62,6 +62,8 @@ check-floorplan-bad: place
 		{ echo "check-floorplan-bad: the check failed, but not on the macro orientation"; exit 1; }
 	@echo "check-floorplan-bad: the check rejected the rotated macro, as it must"
 
+include mk/views.mk
+include mk/picture.mk
 
 clean:
 	rm -rf $(FLOW_WORK)
@@ -182,7 +184,7 @@ final: route
 # 6_1_fill.odb, from which the flow's final report and GDS steps write that variant's 6_final.odb and 6_final.gds.
 # SLOW_SPEF and FAST_SPEF on the command line give the input's parasitics (else they are extracted), and
 # ECO_SETUP_MARGIN and ECO_HOLD_MARGIN the margins in ps (else the flow's).
-.PHONY: eco
+.PHONY: eco eco-shift
 
 ECO_VARIANT = eco
 ECO_ORFS = $(STAGE_ORFS) FLOW_VARIANT=$(ECO_VARIANT)
@@ -192,6 +194,15 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/malatya_bist/$(ECO_VARIANT)
 eco: final
 	$(ECO_ORFS) vars
 	FLOW_VARS=$(ECO_OBJECTS)/vars.tcl DATABASE=$(FLOW_RESULTS)/6_1_fill.odb $(OPENROAD) flow/eco.tcl
+	$(ECO_ORFS) do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	SPEF=$(ECO_RESULTS)/6_final.spef $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) \
+		TIMING_DB=$(ECO_RESULTS)/6_final.odb forward-lanes
+
+# A second round on the ECO's own result, repairing with the shift-mode constraints
+eco-shift:
+	$(ECO_ORFS) vars
+	FLOW_VARS=$(ECO_OBJECTS)/vars.tcl DATABASE=$(ECO_RESULTS)/6_1_fill.odb ECO_MODE=shift $(OPENROAD) flow/eco.tcl
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	SPEF=$(ECO_RESULTS)/6_final.spef $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) \

@@ -1,0 +1,610 @@
+Malatya-BIST integration notes
+==============================
+
+Malatya-BIST is the built-in self-test engine of one transmit/receive pair of the 4T4R transceiver, so you place it
+four times, once for each pair. It is a hard block named ``malatya_bist`` in ASAP7, 271.62 x 182.52
+um, with the converter ports on its south edge, the DFE ports on its north edge, the AHB-Lite slave on its west edge
+and the supplies on M9 over its whole area. The east edge has no port. The ports and registers are defined in the
+Malatya-BIST interface, and the floorplan, clocks and power grid in the Malatya-BIST specification. These notes give
+what you need at the top level. Every measured figure is in the table under Figures at the pins, with the run that
+made it.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline (die)
+     - 271.62 x 182.52 um, 49,576.1 um²
+   * - Core
+     - 267.30 x 178.20 um, 2.16 um inside the outline on every side
+   * - SRAM field
+     - twelve 256x64 macros in four columns of three, against the east side of the core, 126 um tall
+   * - Program banks
+     - two 128x64 macros in the north strip, west of the field
+
+Coordinates in these notes are in um from the lower-left corner of the outline in orientation R0. Signal pins lie on
+the outline. Nothing of the block lies east of x = 269.46 um, the east side of the core.
+
+Orientation and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two orientations keep the converter ports on the south edge and the DFE ports on the north edge: R0 and MY (mirrored
+about the y axis). The other six put the converter ports on another edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge of the placed instance
+     - R0
+     - MY
+   * - South
+     - DAC lanes, ``core_clk``, ADC lanes, bit 0 of each bus at its west end
+     - the same ports, at x' = 271.62 − x, so bit 0 of each bus is at its east end
+   * - North
+     - test ports at the west end, then DFE transmit and receive
+     - test ports at the east end, DFE ports at x' = 271.62 − x
+   * - West
+     - AHB-Lite ports
+     - SRAM field, no port
+   * - East
+     - SRAM field, no port
+     - AHB-Lite ports, at the same heights and in the same order as in R0
+
+MY thus moves the AHB pins from the west edge to the east edge and keeps their y coordinates. Mirroring changes no
+timing figure, since every wire keeps its length and its neighbours.
+
+The signal pins stand on the block's M5 and M4 tracks, at 0.012 + 0.048 n um from the lower-left corner (x on the
+north and south edges, y on the west edge). Mirrored, the north and south pins fall at 0.024 + 0.048 n um from the
+lower-left corner of the placed outline. To put both orientations on the same M5 tracks, place an MY instance 0.012
+um west of the x grid of the R0 instances, modulo 0.048 um.
+
+The block's IR figure assumes a bump array at a fixed alignment (see Power). In R0 a VDD bump must sit at (23.31,
+3.76) um from the lower-left corner of the instance. In MY it must sit at (248.31, 3.76) um, since the mirror maps x
+to 271.62 − x. For a row of four instances that alternate MY and R0 under one 50 um array, both conditions hold
+with the instances' lower-left corners at these x offsets from the first one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance, west to east
+     - Orientation
+     - x offset (um)
+     - Gap to the next instance (um)
+     - Edges that face across the gap
+   * - 1
+     - MY
+     - 0
+     - 53.400
+     - AHB (east of 1) and AHB (west of 2)
+   * - 2
+     - R0
+     - 325.020
+     - 3.408
+     - SRAM field and SRAM field, no ports
+   * - 3
+     - MY
+     - 600.048
+     - 53.400
+     - AHB and AHB
+   * - 4
+     - R0
+     - 925.068
+     - 
+     - 
+
+Each AHB channel then serves two instances, and the outer edges of the row are SRAM field sides without ports. The
+bump alignment of the four differs by at most 0.07 um, which is small against a 16 um pad. A wider AHB channel must
+grow in steps of 50 um to keep the alignment. All four instances stand at the same y, with a VDD bump row 3.76 um
+above their south edge.
+
+::
+
+       north: DFE ports       north: DFE ports      north: DFE ports       north: DFE ports
+    +------------------+    +------------------+  +------------------+    +------------------+
+    | SRAM        MY   |AHB | R0          SRAM |  | SRAM        MY   |AHB | R0          SRAM |
+    | field       AHB >|    |< AHB       field |  | field       AHB >|    |< AHB       field |
+    +------------------+    +------------------+  +------------------+    +------------------+
+     south: ADC, core_clk, DAC  DAC, core_clk, ADC   ADC, core_clk, DAC     DAC, core_clk, ADC
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.400 um rectangle on M5 (north and south edges) or a 0.400 x 0.024 um rectangle on M4
+(west edge), touching the outline. The table gives pin centres in R0. Buses run from bit 0 at the low coordinate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - R0 span (um)
+     - Pitch (um)
+     - MY span (um)
+   * - South
+     - ``dac_data[0..13]``
+     - M5
+     - x 55.068 to 67.548
+     - 0.96
+     - x 216.552 to 204.072
+   * - South
+     - ``dac_fclk``, ``dac_valid``
+     - M5
+     - x 68.508, 69.468
+     - 0.96
+     - x 203.112, 202.152
+   * - South
+     - ``dac_data[14..27]``
+     - M5
+     - x 70.428 to 82.908
+     - 0.96
+     - x 201.192 to 188.712
+   * - South
+     - ``core_rst_n``, ``core_clk``
+     - M5
+     - x 134.844, 135.804
+     - 0.96
+     - x 136.776, 135.816
+   * - South
+     - ``adc_data[0..13]``
+     - M5
+     - x 146.700 to 152.316
+     - 0.432
+     - x 124.920 to 119.304
+   * - South
+     - ``adc_fclk``, ``adc_valid``, ``adc_rst_n``
+     - M5
+     - x 152.748, 153.180, 153.612
+     - 0.432
+     - x 118.872, 118.440, 118.008
+   * - South
+     - ``adc_data[14..27]``
+     - M5
+     - x 154.044 to 159.660
+     - 0.432
+     - x 117.576 to 111.960
+   * - North
+     - ``scan_clk``, ``test_mode``, ``scan_en``
+     - M5
+     - x 3.180, 3.660, 4.140
+     - 0.48
+     - x 268.440, 267.960, 267.480
+   * - North
+     - ``scan_in[k]``, ``scan_out[k]``, k = 0 to 15, in pairs
+     - M5
+     - ``scan_in[k]`` at x 4.620 + 0.96 k, ``scan_out[k]`` at x 5.100 + 0.96 k, up to 19.500
+     - 0.48
+     - x 267.000 down to 252.120
+   * - North
+     - ``dfe_tx_data[0..27]``, ``dfe_tx_valid``
+     - M5
+     - x 55.548 to 81.468, valid at 82.428
+     - 0.96
+     - x 216.072 to 190.152, valid at 189.192
+   * - North
+     - ``dfe_rx_data[0..27]``, ``dfe_rx_valid``
+     - M5
+     - x 83.388 to 109.308, valid at 110.268
+     - 0.96
+     - x 188.232 to 162.312, valid at 161.352
+   * - West (MY: east)
+     - ``hrdata[0..31]``
+     - M4
+     - y 47.100 to 76.860
+     - 0.96
+     - same y
+   * - West (MY: east)
+     - ``hresp``, ``hreadyout``, ``irq``, ``hclk``, ``hresetn``, ``hsel``, ``hready``, ``hwrite``
+     - M4
+     - y 77.820 to 84.540, in this order
+     - 0.96
+     - same y
+   * - West (MY: east)
+     - ``htrans[0..1]``, ``hsize[0..2]``
+     - M4
+     - y 85.500 to 89.340
+     - 0.96
+     - same y
+   * - West (MY: east)
+     - ``haddr[0..15]``
+     - M4
+     - y 90.300 to 104.700
+     - 0.96
+     - same y
+   * - West (MY: east)
+     - ``hwdata[0..31]``
+     - M4
+     - y 105.660 to 135.420
+     - 0.96
+     - same y
+   * - Inside
+     - ``VDD``, ``VSS``
+     - M9
+     - see Power
+     - 10.8 per rail
+     - mirrored
+
+The DAC pins lie around ``dac_fclk`` and the ADC pins around ``adc_fclk``, each port flop beside its pin, so route
+each converter group to its converter as one bundle. The DFE transmit pins stand above the DAC pins. The pin map was
+read from the routed layout named under Figures at the pins. The flow's pin script places every pin from the frozen
+outline, so the map holds for later layouts while that script is unchanged.
+
+Layers and keep-outs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use in the block
+   * - M1
+     - cell pins, supply followpins
+   * - M2
+     - signal routing, supply followpins
+   * - M3
+     - signal routing
+   * - M4
+     - signal routing, west-edge pins, SRAM pins and SRAM supply rails
+   * - M5
+     - signal routing, north and south pins, supply straps at a 5.4 um pitch
+   * - M6
+     - signal routing, supply straps at a 5.4 um pitch
+   * - M7
+     - signal routing (little used), supply straps at 21.6 um over the logic and 10.8 um over the SRAMs
+   * - M8
+     - supply mesh, 1.6 um straps at a 5.4 um pitch per rail pair, east to west
+   * - M9
+     - supply mesh and the block's supply pins, 1.6 um straps at a 10.8 um pitch per rail, south to north
+
+Route nothing of your own over the block. The LEF abstract obstructs every layer from M1 to M9 over the block, from
+the west edge to x = 269.46 um and over the whole height, so your router reaches the block only at its pins. The
+grid leaves no room either. On M8 each pair of straps takes 4.3 um of every 5.4 um, and the 1.1 um between pairs
+cannot hold a wire, which the kit's spacing table keeps 1.0 um from any strap wider than 1.0 um. On M9 there is 6.0
+um between strap pairs, but M9 is where your bumps feed the block, and the IR figure assumes nothing else there.
+
+Inside the block, cells keep 1.08 um clear of every macro, and the 8 um pin channels beside the macros are held to
+50% cell density. None of this reaches your level. The ring between the core and the outline, 2.16 um wide, holds
+only the signal pins and their wires, and on the east side it is empty on every layer. Two instances can therefore
+stand with their SRAM field sides close together, as in the row above.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, as pins on its M9 straps. Each rail has 25 straps, 1.6 um wide
+and 10.8 um apart, running from y = 2.15 um to about 180.4 um (``VSS``) and 181.0 um (``VDD``). In R0 the ``VSS``
+straps are centred at x = 4.16 + 10.8 k um and the ``VDD`` straps at x = 7.36 + 10.8 k um, k = 0 to 24.
+
+The block's IR analysis feeds it as the chip will, from a flip-chip bump array (the Malatya-BIST specification,
+section Power grid). Each rail has a bump every 50 um in x and y, and the ``VSS`` bumps sit 25 um from the ``VDD``
+bumps in both directions. The array is centred on the block, which gives each rail 5 x 4 bumps and puts the first
+``VDD`` bump at (23.31, 3.76) um and the first ``VSS`` bump at (48.31, 28.76) um in R0. Under each 16 um pad every
+M9 strap of the pad's rail is fed along the length that the pad covers, 288 feed points on each rail. An instance
+placed off this alignment meets the bumps at other sites. Only one other alignment has been analysed, with the
+``VDD`` and ``VSS`` sites exchanged (run record "Power grid and IR drop").
+
+The drops of the two levels add, so the chip's static budget is shared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the supply
+     - At 0.7 V
+     - From and to
+   * - Chip, in all
+     - 5%
+     - 35 mV
+     - package to the worst cell or macro pin
+   * - Block
+     - 3%
+     - 21 mV
+     - ideal supplies at its bump pads to its worst cell or macro pin
+   * - Top level
+     - 2%
+     - 14 mV
+     - package, through the bumps and your metal, to the block's pads, at about 200 mA on each rail per instance
+
+Dynamic drop is outside both shares and is not analysed at either level.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Source and relation
+     - What you provide
+   * - ``core_clk``
+     - south, centre
+     - 1.0 GHz
+     - the converter PLL, the block's main clock
+     - a clock balanced against the DFE's port flops, counting the block's mean insertion delay
+   * - ``adc_fclk``
+     - south, among the ADC lanes
+     - 1.0 GHz
+     - forwarded by the ADC with its lanes, same source as ``core_clk`` but unknown phase, so asynchronous
+     - the ADC's clock and its 29 lanes as one matched bundle
+   * - ``dac_fclk``
+     - south, among the DAC lanes (output)
+     - 1.0 GHz
+     - generated in the block from ``core_clk`` and forwarded with the DAC lanes
+     - routes to the DAC matched to the 29 lanes
+   * - ``hclk``
+     - west (MY: east)
+     - 250 MHz
+     - the fabric clock, asynchronous to the others
+     - the AHB-Lite fabric's clock
+   * - ``scan_clk``
+     - north, west end (MY: east end)
+     - 100 MHz
+     - the tester, scan shift only
+     - the shift clock while ``test_mode`` is 1
+
+**core_clk.** The DFE budgets are counted from the mean ``core_clk`` arrival at the block's registers, not from the
+pin. Treat the block as a clock sink whose insertion delay is that mean arrival, and balance your tree so that the
+DFE's port flops see the same edge at the same time. The mean arrival at each corner is in the table of figures. The
+registers of the block spread around it from the earliest to the latest arrival given there, which the block's own
+port figures already include.
+
+**adc_fclk.** At the block's pins each ADC lane must be valid from 250 ps before to 250 ps after the ``adc_fclk``
+rising edge (SDR, centre-aligned). The block constrains this as an input delay of 0.25 to 0.75 ns and matches each
+lane's data delay to its capture flop's ``adc_fclk`` insertion within ±40 ps. The window is at the block's pins, so
+the skew that your routes add between a lane and ``adc_fclk`` comes out of the ADC's side of it.
+
+**dac_fclk.** The DAC lanes are edge-aligned with ``dac_fclk``. The DAC centres its own capture and needs every
+lane's edge within ±40 ps of the ``dac_fclk`` edge. The block takes that whole window at its own pins (32 ps early to
+10 ps late after uncertainty, see the Malatya-BIST specification, section DAC interface timing). Your routes from the
+block to the DAC must therefore add no skew between a lane and ``dac_fclk``. Route the 29 lanes and the clock as one
+matched bundle with equal loads.
+
+**hclk and scan_clk.** ``hclk`` times the AHB front end only, and its budgets count from the mean ``hclk`` arrival.
+``scan_clk`` clocks every register through the block's clock muxes while ``test_mode`` is 1.
+
+Interfaces
+----------
+
+The block's figures assume inputs driven by a ``BUFx4_ASAP7_75t_L`` and a load of 10 fF on every output. Keep your
+drivers and loads near these, or time the boundary again with the block's timing models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Your side of the budget
+     - Block's side at SS
+   * - DFE transmit in (``dfe_tx_data``, ``dfe_tx_valid``)
+     - ``core_clk``
+     - data at the pins at most 650 ps after the mean ``core_clk`` arrival, and not before it (hold 0 ps)
+     - 1,000 − 650 − 30 = 320 ps from pin to flop
+   * - DFE receive out (``dfe_rx_data``, ``dfe_rx_valid``)
+     - ``core_clk``
+     - 650 ps from the pins to your flop, including its setup, and a hold of 0 ps
+     - 320 ps from flop to pin
+   * - AHB-Lite in and out
+     - ``hclk``
+     - 1.8 ns each way, counted from the mean ``hclk`` arrival, and a hold of 0 ps
+     - 4,000 − 1,800 − 120 = 2,080 ps
+   * - ADC lanes in
+     - ``adc_fclk``
+     - lanes valid ±250 ps about the ``adc_fclk`` edge at the pins
+     - lane match ±40 ps to the capture flop
+   * - DAC lanes out
+     - ``dac_fclk``
+     - matched routes to the DAC
+     - edge within 32 ps early to 10 ps late of ``dac_fclk`` at the pins
+
+In mission mode (``CTRL.MISSION`` = 1, the reset value) a word that ``core_clk`` samples at the DFE pins at edge
+*k* is driven on the DAC pins from edge *k* + 2, and the DAC sees it at edge *k* + 3. The latency from the DFE pins to
+the DAC is therefore 3 cycles, fixed, which the radio's transmit timing calibration takes up. The receive path from
+the ADC pins to the DFE pins runs through the sample FIFO and has no latency limit (the Malatya-BIST interface,
+section Mission mode).
+
+The AHB-Lite slave takes 32-bit word transfers only. Any other size, an unaligned address or an address outside the
+map ends with ERROR (the Malatya-BIST interface, section Address map). ``irq`` is an active-high level on ``hclk``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Assertion and release
+     - What it resets
+   * - ``core_rst_n``
+     - 32 ``core_clk`` cycles
+     - asynchronous, into the block's own two-stage synchronizer, with ``core_clk`` running
+     - the core domain, and through a synchronized copy the FIFO write side
+   * - ``adc_rst_n``
+     - 16 ``adc_fclk`` cycles
+     - asynchronous, into the block's own two-stage synchronizer, with ``adc_fclk`` running
+     - the FIFO write side, and through a synchronized copy the FIFO read side
+   * - ``hresetn``
+     - 2 ``hclk`` cycles
+     - released in step with ``hclk``, as AHB-Lite requires, and timed like the other AHB inputs
+     - the AHB front end only
+
+The raw resets are bounded to 1.0 ns from the pin to the first synchronizer stage, with no hold check, so you can
+route them as ordinary asynchronous nets. Each reset may be applied alone while the other domains keep working.
+After ``core_rst_n`` rises, every AHB transfer ends with ERROR until the core is ready, within 6 ``hclk`` cycles. The
+mission path keeps passing DFE samples to the DAC through a core reset, since its registers have no reset. The
+behaviour of each reset is given in the Malatya-BIST interface, section Clocks and resets.
+
+Scan
+----
+
+The block is timed in two modes. In functional mode ``test_mode`` and ``scan_en`` must be 0, and ``test_mode`` must
+be static. In scan shift mode both are 1 and every register shifts on ``scan_clk``. A capture cycle (``scan_en`` at 0
+with ``test_mode`` at 1) is not timed by the block. Hold ``scan_in`` steady in functional mode, since the scan inputs
+reach the flops' scan inputs.
+
+In shift mode every input is timed with a 4.0 ns external delay against ``scan_clk``, counted from its mean
+arrival, and every output likewise. ``core_rst_n`` and ``adc_rst_n`` are timed like the scan inputs and must be held
+steady while shifting.
+
+The flow stitches 16 chains, ``scan_in[k]`` to ``scan_out[k]``, each in one clock domain. Each chain ends on a register
+and not on a synchronizer's first stage, and the reset synchronizers are on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Length (flops)
+     - Inverting
+   * - 0
+     - ``core_clk``
+     - 737
+     - yes
+   * - 1 to 13
+     - ``core_clk``
+     - 738 each
+     - no
+   * - 14
+     - ``adc_fclk``
+     - 518
+     - no
+   * - 15
+     - ``hclk``
+     - 93
+     - yes
+
+An inverting chain delivers the complement of each bit shifted in. A full load takes 738 ``scan_clk`` cycles. The
+lengths come from the scan shift simulation named under Figures at the pins and can change with each layout.
+
+Figures at the pins
+-------------------
+
+Every figure below was measured on one layout, the base flow variant routed at commit 3c2d465 and finished at
+commit f10b709. Sign-off means the first whole sign-off run on that layout (run record "Sign-off", commit 34265c2),
+with the parasitics that it extracts, 5% OCV and the specification's uncertainty. The project's checks named in the
+Run column ran beside it on the same database. Figures marked as estimates rest on the typical-only SRAM models (see
+below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+   * - ``core_clk`` mean arrival at the registers, the insertion delay to balance against (estimate)
+     - 
+     - 315.6 ps at SS, 243.4 ps at TT, 203.3 ps at FF
+     - Sign-off, timing in functional mode
+   * - ``core_clk`` earliest and latest register arrival, and skew, at SS (estimate)
+     - latest 350 ps, skew 80 ps
+     - 307.2 and 387.4 ps, skew 80.2 ps
+     - ``make clock-tree-report``
+   * - ``core_clk`` port registers more than 50 ps from the mean arrival (estimate)
+     - none
+     - 24 of 79 at SS (worst 57.3 ps, ``u_bridge/staging[23]``), 2 at TT (51.8 ps)
+     - Sign-off, clocks check run alone
+   * - ``adc_fclk`` mean arrival at its registers
+     - 
+     - 161.8 ps at SS, 123.5 ps at TT, 102.4 ps at FF
+     - Sign-off, timing in functional mode
+   * - ``hclk`` mean arrival at its registers
+     - 
+     - 138.4 ps at SS, 104.3 ps at TT, 85.0 ps at FF
+     - Sign-off, timing in functional mode
+   * - ``scan_clk`` mean arrival at the registers
+     - 
+     - 530.1 ps at SS, 400.7 ps at TT, 328.0 ps at FF
+     - Sign-off, timing in shift mode
+   * - DFE inputs, worst slack
+     - 0 ps
+     - setup +62.5 ps at SS (``dfe_tx_data[0]``), hold +3.7 ps at FF (``dfe_tx_data[20]``)
+     - Sign-off, timing in functional mode
+   * - DFE outputs, worst slack
+     - 0 ps
+     - setup +80.5 ps at SS (``dfe_rx_data[13]``), hold +87.4 ps at FF (``dfe_rx_data[3]``)
+     - Sign-off, timing in functional mode
+   * - AHB inputs, worst slack
+     - 0 ps
+     - setup +1,731.9 ps at SS (``haddr[7]``), hold +6.0 ps at FF (``hwdata[10]``)
+     - Sign-off, timing in functional mode
+   * - AHB outputs, worst slack
+     - 0 ps
+     - setup +1,868.7 ps at SS (``hrdata[10]``), hold +59.9 ps at FF (``hrdata[28]``)
+     - Sign-off, timing in functional mode
+   * - DAC lanes, data edge against ``dac_fclk`` at the pins
+     - ±40 ps
+     - SS −40.5 to +8.6 ps, with ``dac_data[9]`` and ``dac_data[11]`` beyond −40 ps, and FF −16.2 to +9.2 ps
+     - ``make converter-lanes``
+   * - DAC lanes, worst slack
+     - 0 ps
+     - setup +1.4 ps at SS, hold −8.5 ps at SS (23 lanes), +7.2 ps at TT, +15.8 ps at FF
+     - Sign-off, timing in functional mode
+   * - ADC lanes, data delay less the capture flop's ``adc_fclk`` insertion
+     - ±40 ps
+     - SS −26.2 to +23.2 ps, FF −16.5 to +6.8 ps
+     - ``make converter-lanes``
+   * - ADC lanes, worst slack
+     - 0 ps
+     - setup +179.0 ps at SS, hold +224.1 ps at SS
+     - Sign-off, timing in functional mode
+   * - Raw resets to their synchronizers, worst slack
+     - 0 ps against 1.0 ns
+     - +931.0 ps at SS (``adc_rst_n``)
+     - Sign-off, timing in functional mode
+   * - Scan inputs in functional mode, worst hold slack
+     - 0 ps
+     - −17.9 ps at SS, −16.2 ps at FF (``scan_in[9]``)
+     - Sign-off, timing in functional mode
+   * - Pins in shift mode, worst hold slack
+     - 0 ps
+     - ``scan_in`` −54.0 ps, ``scan_out`` −118.2 ps, ``hrdata`` −130.3 ps and ``core_rst_n`` −125.0 ps at SS,
+       ``dfe_tx_data`` −17.0 ps at FF, and down to −274 ps inside the block
+     - Sign-off, timing in shift mode
+   * - Mission latency, DFE pins to DAC pins
+     - 3 cycles
+     - 3 cycles
+     - Sign-off, bench check, ``mission`` run
+   * - Scan chains
+     - 16, each in one domain
+     - lengths as under Scan, 10,942 flops, every chain shifts at its length
+     - ``make scan-shift`` on the final netlist
+   * - Power at the workload run, TT (estimate)
+     - 
+     - 142.0 mW, of which 79.5 mW in the 14 SRAMs
+     - Sign-off, power check, with the activity of the bench's ``workload`` run
+   * - Static IR drop, feed points before the bump model (estimate)
+     - 3% per rail
+     - ``VDD`` 3.43% (24.0 mV), ``VSS`` 4.88% (34.2 mV)
+     - Sign-off, ir check
+   * - Static IR drop, bump model as under Power (estimate)
+     - 3% per rail
+     - ``VDD`` 3.48% (24.3 mV), ``VSS`` 2.35% (16.4 mV)
+     - ``pads16``, sign-off's ir check alone on the same layout (run record "Power grid and IR drop")
+   * - Static IR drop, strengthened M7 and M8 grid (estimate, not a routed layout)
+     - 3% per rail
+     - ``VDD`` 2.22% (15.5 mV), ``VSS`` 1.91% (13.4 mV)
+     - ``final`` estimate on a copy of the layout with its grid rebuilt (run record "Power grid and IR drop")
+
+The misses in this table stand open in the run record "Sign-off", and the block is not signed off. A hold miss in
+shift mode can corrupt a scan load at any shift frequency. At SS the DAC lanes miss the DAC's window by up to 0.5 ps
+without uncertainty and by up to 8.5 ps with it.
+
+Estimates
+---------
+
+The SRAM macros come with a typical timing view and an abstract only. Every figure that rests on them is an estimate:
+
+- the ``core_clk`` arrivals, insertion delay and skew, since the SRAM clock pins hang on the register tree with the
+  load that the typical view gives, and with them the mean arrival that the DFE budgets count from
+- timing on every path to or from a macro, inside the block (no port path passes through a macro)
+- the power, since each macro draws its typical Liberty power at the workload's activity plus an assumed array
+  current of 3 mW for each 256x64 macro and 2 mW for each 128x64 macro, 40 mW in all
+- the static IR drop, which rests on that power and takes the drop at each macro's pins from its abstract
+
+The power also leaves out glitch power, since the activity comes from a simulation without cell delays.
