@@ -92,7 +92,7 @@ $(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/post_
 	rm -f $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/forward_lanes.tcl flow/forward_size.tcl \
-		flow/adc_branch.tcl flow/test_clocks.tcl flow/shift_hold.tcl
+		flow/adc_branch.tcl flow/test_clocks.tcl flow/shift_hold.tcl flow/clock_trim.tcl
 	$(ORFS) vars
 	mkdir -p $(FORWARD)
 	$(FLOW_OBJECT_VARS) DATABASE=$< TIMING_CORNER=slow TABLE=$(FORWARD)/slow.txt $(OPENROAD) flow/forward_lanes.tcl
@@ -102,6 +102,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/forward_lanes.tcl fl
 	$(FLOW_OBJECT_VARS) DATABASE=$@ $(OPENROAD) flow/adc_branch.tcl
 	$(FLOW_OBJECT_VARS) DATABASE=$@ $(OPENROAD) flow/test_clocks.tcl
 	$(FLOW_OBJECT_VARS) DATABASE=$@ $(OPENROAD) flow/shift_hold.tcl
+	$(FLOW_OBJECT_VARS) DATABASE=$@ $(OPENROAD) flow/clock_trim.tcl
 	$(MAKE) --no-print-directory forward-lanes
 
 # Per-lane DAC figures against dac_fclk, one corner at a time
