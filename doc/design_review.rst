@@ -4,7 +4,9 @@ Design review
 The plan in the Malatya-BIST specification was reviewed against the requirements before design work began. Concrete
 cases were worked through it step by step, and only faults that could be shown with a failing case are listed. Each
 fix is now part of the Malatya-BIST specification or the Malatya-BIST interface. R1 to R11 come from the first
-reading and R12 to R16 from a second reading of the fixed plan.
+reading and R12 to R16 from a second reading of the fixed plan. R17 to R29 come from a reading of the changed
+Floorplan, Clocking, Power grid and Timing budgets sections against the requirements alone, once the clock structure
+and the grid departed from the first plan.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +158,112 @@ reading and R12 to R16 from a second reading of the fixed plan.
      - ``START_COUNT`` counts read-side starts and each result word carries it. ``START_LEVEL`` is kept, documented
        as not showing the change.
      - ``fifo`` and ``endings`` runs
+     - closed
+   * - R17
+     - The IR budget was not shared inside the required 3%.
+     - The plan gave the block 3% of a 5% chip budget that the requirements do not have. A block drop of 2.9% plus the
+       top's 2% is 4.9%, over the 3% limit.
+     - serious
+     - The block takes 2.5% and the top level 0.5% of the 3% on each rail, at sign-off's analysis corner (Malatya-BIST
+       specification, section Power grid).
+     - sign-off ``ir`` on the routed layout, read against 2.5%
+     - open
+   * - R18
+     - The ``core_clk`` insertion estimate had no margin, and its segments did not add up.
+     - The stated total of 320 to 360 ps against its own segments of 285 to 375 ps; a routed 340 ps leaves nothing for
+       the port budget.
+     - serious
+     - The budget table gives the measured segments of the tree stage (346 ps at the placement estimate), states that
+       the limits hold without derates for every register and SRAM pin, and is checked at the tree stage and on the
+       routed layout.
+     - ``make clock-tree-report`` at the tree stage and on the routed layout
+     - open
+   * - R19
+     - The SRAM clock pins could arrive far from the registers.
+     - The east-column top macro lies about 342 um along the planned tree; joined at the registers' median it would
+       arrive at 430 to 500 ps.
+     - serious
+     - The field has a branch of its own with a buffer in each column's channel, joined at the tree level that brings
+       its macros nearest the registers' median. The SRAM pins count toward the insertion and skew limits.
+     - ``scripts/clock_paths.tcl`` and ``make clock-tree-report`` (SRAM pins 277.5 to 326.6 ps at the tree stage)
+     - open
+   * - R20
+     - The ADC lane match was stated but not designed.
+     - The mux, root and a leaf give the capture flops at least 105 ps of clock, against 10 to 20 ps of data delay
+       from a pin beside the flop.
+     - moderate
+     - The lane flops hang on a branch of their own from the mux at the pin, and each lane's input buffer is sized to
+       match (``flow/adc_branch.tcl``).
+     - ``make converter-lanes`` at SS and FF
+     - open
+   * - R21
+     - Matching the DAC forwarding path to clock-to-output leaves the edge near the late limit.
+     - With OCV and the leaf spread the nominal edge lies 13 ps late against a window that ends at 10 ps late.
+     - moderate
+     - The forwarding pair is chosen from 308 kit pairs for the best worst slack over SS and FF at the pins, and all
+       29 output buffers have one master.
+     - ``make forward-lanes`` at the tree stage, ``make converter-lanes`` and sign-off timing on the routed layout
+     - open
+   * - R22
+     - The scan-shift delay chains might protect no path, or drift at FF.
+     - No chain crosses trees; and a chain matched at SS can drift about 40 ps at FF.
+     - moderate
+     - The first synchronizer stages are not scan flops, so their functional crossings are captured and timed while
+       shifting. The chains balance the trees' mean arrival at SS, and hold in shift mode is repaired at SS and FF
+       before routing (``flow/shift_hold.tcl``).
+     - sign-off ``slack`` in shift mode at SS, TT and FF
+     - open
+   * - R23
+     - The bump rows seemed not to fit the outline.
+     - Four rows of each rail at 25 um steps read as 175 um against a 153 um core.
+     - moderate
+     - The specification gives the bump columns and rows on the frozen 182.52 um die: every row lies on the die, and
+       the outer pads hang partly off it.
+     - ``flow/power_sources.tcl`` (288 feed points on each rail) and sign-off ``ir``
+     - closed
+   * - R24
+     - ``core_clk`` at the centre of the south edge ties the ADC edge to the outline.
+     - At the plan's smallest cell area the ADC cluster had 3 um of edge.
+     - minor
+     - None needed: the outline is frozen at 271.62 um, and the ADC pins lie between ``core_clk`` and the field on
+       their planned edge.
+     - ``make check-floorplan`` (pins on their planned edges)
+     - closed
+   * - R25
+     - The register-to-register budget left out clock skew.
+     - A path across the die can lose up to 80 ps.
+     - minor
+     - The budget row names the skew, which the propagated clocks give in every timing run.
+     - sign-off ``slack``, setup at SS
+     - open
+   * - R26
+     - The DFE budget ignored the port registers' spread about the mean.
+     - A DFE output flop 50 ps late has about 254 ps to its pin.
+     - minor
+     - None in the plan: the ports are timed from the mean arrival with the propagated clock of each port register, so
+       the spread is in every DFE path that sign-off times.
+     - sign-off ``slack`` and ``clocks`` (port skew)
+     - open
+   * - R27
+     - The macro power for IR differed from the requirement.
+     - Sign-off adds the requirement's 3 mW and 2 mW to each macro's Liberty power.
+     - minor
+     - The specification states it, and the analysis carries more current than required.
+     - sign-off ``ir``
+     - closed
+   * - R28
+     - The clock buffers' threshold voltage contradicted itself.
+     - Clocking said SLVT tree buffers, Threshold voltages said LVT clock buffers.
+     - minor
+     - Threshold voltages now says SLVT for the ``core_clk`` tree buffers.
+     - ``make vt-share`` (SLVT share)
+     - closed
+   * - R29
+     - Sizes were written in two orders.
+     - The field as height by width, the core as width by height.
+     - minor
+     - Every size in the Floorplan section is width by height.
+     - none needed
      - closed
 
 A row stays open until the run that covers it has landed and passes. The testbench rows are closed, since every bench run

@@ -396,7 +396,8 @@ Floorplan
 ---------
 
 The outline is a rectangle at 1.5:1, with the long edges north and south, sized for 53% utilization of the core by
-cells and macros. The first estimate below is replaced by the trial synthesis, and the outline is fixed at RTL freeze.
+cells and macros. The first estimate below was replaced by the trial synthesis, and the outline was fixed at RTL
+freeze. Sizes are width by height.
 
 .. list-table::
    :header-rows: 1
@@ -409,12 +410,16 @@ cells and macros. The first estimate below is replaced by the trial synthesis, a
      - 9,150 um²
    * - Core at 53%
      - about 35,200 um², 230 x 153 um
-   * - SRAM field, 3 rows of 42.0 um, 4 columns of 16.72 um plus an 8 um channel
-     - 126 x 99 um
+   * - SRAM field, 4 columns of 16.72 um plus an 8 um channel, 3 rows of 42.0 um one M4 track (0.048 um) apart
+     - 99 x 126.1 um
    * - Core height, at least the field plus 10 um
      - 136 um
    * - Smallest cell area that keeps that height
      - about 5,550 um²
+   * - Die at RTL freeze, from the trial synthesis
+     - 271.62 x 182.52 um, 49,576 um²
+   * - Core at RTL freeze, 2.16 um from each die edge
+     - 267.30 x 178.20 um
 
 ::
 
@@ -446,27 +451,51 @@ Clocking
 --------
 
 ``core_clk`` has one balanced tree from its south-centre pin, with insertion delay at most 350 ps and skew at most
-80 ps at SS. The farthest sinks are about 270 um away, so the tree is built to this plan rather than to stock settings.
-The trunk is routed at double spacing and the layers' own width. Every routing layer of the kit is rect-only, and
-double-width trunk wires broke that rule where they joined vias and pins (run record "Detailed route").
-The SRAM clock pins hang on the register tree. Their load comes from the typical-only models, so the tree figures
-are estimates until the clock tree run.
+80 ps at SS, and every port register within 50 ps of the mean arrival at every corner. The farthest sinks are about
+270 um away, so the tree is built to this plan rather than to stock settings:
 
-.. list-table:: ``core_clk`` insertion delay at SS
+- The scan clock mux stands at the pin, with a BUFx24 root beside it.
+- A trunk of BUFx24 stages runs from the root to the centre of the registers. It is routed at double spacing and
+  the layers' own width. Every routing layer of the kit is rect-only, and double-width trunk wires broke that rule
+  where they joined vias and pins (run record "Detailed route").
+- Each clock gate is cloned once per region of at most 320 of its registers and stands at the centre of its
+  region, so the six gates become 32 and a gated register is no deeper than an ungated one.
+- Leaf clusters hold at most 30 registers within 100 um. Tree buffers are SLVT, which takes about a fifth off each
+  level's delay.
+- The tree builder balances the gated and ungated trees with delay buffers. Those that leave the ungated registers
+  later than the gated ones on average are taken out again, because the ungated registers hold the port registers.
+- The SRAM clock pins hang on branches of their own that join the register tree at the level nearest the
+  registers' median arrival. Their load comes from the typical-only models, so their figures are estimates.
+
+The trunk is not held to M6 and M7. Global routing takes one layer range for every clock net, M4 to M7, and the
+leaves need the lower layers.
+
+.. list-table:: ``core_clk`` insertion delay at SS to the latest register, at the placement estimate of the tree stage (run record "Clock tree closure")
    :header-rows: 1
 
    * - Segment
      - Delay
-   * - Scan clock mux at the pin (two kit cells, since the kit has no MUX2)
-     - about 45 ps
-   * - Trunk to the clock gates, planned on M6 and M7 at double spacing
-     - 100 to 120 ps
-   * - Clock gate
-     - about 35 ps
+   * - Scan clock mux and root buffer at the pin
+     - 59 ps
+   * - Trunk of four BUFx24 stages to the centre of the registers, about 135 um
+     - 117 ps
+   * - Tree levels, three stages
+     - 100 ps
    * - Leaf level
-     - about 60 ps
+     - 69 ps
    * - Total, against 350 ps
-     - about 260 ps
+     - 346 ps
+
+At that estimate the gated registers' means lie at 297 to 302 ps and the ungated registers' at 326 ps. The limits hold for every register and SRAM clock pin, without derates, and
+``make clock-tree-report`` checks them at SS on the tree stage's database before routing and again on the routed
+layout with its extracted parasitics. The placement estimate of the first whole run lay 32 ps above its routed
+figure.
+
+In shift mode ``scan_clk`` drives all three trees through their muxes. Its port is at the north-west corner, so it
+reaches the ``core_clk`` mux at the south pins over about 300 um of buffered wire. A chain of delay buffers on the
+scan clock input of the ``hclk`` and ``adc_fclk`` muxes puts the mean arrival of each of those trees within half a
+buffer of the ``core_clk`` tree's, so the paths between the trees hold while shifting. The chains lie on no path in
+functional mode.
 
 ``adc_fclk`` has a small local tree at the ADC port. Each lane's data delay to its capture flop matches that flop's
 ``adc_fclk`` insertion delay within ±40 ps.
@@ -519,26 +548,31 @@ Power grid
      - signal routing
 
 The block is fed as it will be in the chip, from a flip-chip bump array. Each rail has a bump every 50 um in x and
-y, and the VSS bumps sit 25 um from the VDD bumps in both directions. The array is centred on the die, so each rail
-has 5 x 4 bumps on this outline. Each bump has a 16 um pad, and every M9 strap of the bump's rail is fed along the
-length that the pad covers, 288 feed points on each rail. ``flow/power_sources.tcl`` writes the points from the
-floorplanned database. Where the block lands on the chip's array is decided at the top level, and the run record
-"Power grid and IR drop" also estimates the drop with the VDD and VSS sites swapped.
+y, and the VSS bumps sit 25 um from the VDD bumps in both directions. On this outline the VDD bumps stand in columns
+at x = 23.3 to 223.3 um and rows at y = 3.8 to 153.8 um, and the VSS bumps 25 um further in each direction, 5 x 4
+on each rail. Each bump has a 16 um pad, and every M9 strap of the bump's rail is fed along the length that the pad
+covers, 288 feed points on each rail. Pads of the outer rows hang partly off the die, and only their part over the
+straps is fed. ``flow/power_sources.tcl`` writes the points from the floorplanned database. Where the block lands on
+the chip's array is decided at the top level, and the run record "Power grid and IR drop" also estimates the drop
+with the VDD and VSS sites swapped.
 
-The drops of the two levels add, so the chip's static budget is shared between them. The chip's budget is taken as
-5% of the supply on each rail (35 mV at 0.7 V). The block takes 3% (21 mV), from ideal supplies at its bump pads to
-the worst cell or macro pin. The top level takes the other 2% (14 mV), from the package through the bumps and its
-own metal to the block's pads, at the block's current of about 200 mA on each rail. Dynamic drop is outside both
+The requirement's limit of 3% of the supply on each rail holds for the chip, so the drops of the two levels share
+it. The block takes 2.5%, from ideal supplies at its bump pads to the worst cell or macro pin, and the top level
+takes 0.5%, from the package through the bumps to the block's pads. At sign-off's analysis corner (TT, 0.7 V) these
+are 17.5 mV and 3.5 mV, so the top level must feed the block's current of about 200 mA on each rail through at most
+17.5 mOhm. Since the dynamic current scales with the supply, the fractions change little at SS. Sign-off judges the
+block against the whole 3%, and the block's own share is read from the same figure. Dynamic drop is outside both
 shares and is not analysed at either level.
 
-The cells draw what the workload run's activity gives. Each macro draws its Liberty power at that activity, and the
-analysis adds 3 mW to each 256x64 macro and 2 mW to each 128x64 macro for the array current that the typical-only
-Liberty does not carry. The macros enter as abstracts, so drops at their pins are estimates.
+The cells draw what the workload run's activity gives. The requirement gives 3 mW for each 256x64 macro and 2 mW
+for each 128x64 macro. Sign-off adds these to each macro's Liberty power at that activity (2.8 mW for a 256x64), so
+the analysis carries about twice the required macro current and errs on the safe side. The macros enter as
+abstracts, so drops at their pins are estimates.
 
 Threshold voltages
 ------------------
 
-Flops, clock buffers and most logic use LVT. SLVT is allowed on critical paths up to 28% of cells, and is meant for
+Flops and most logic use LVT, and the ``core_clk`` tree buffers SLVT. SLVT is allowed on critical paths up to 28% of cells, and is meant for
 the final adders and accumulators rather than the carry-save arrays.
 
 Timing budgets
@@ -553,7 +587,8 @@ Budgets are at SS with 5% OCV. Paths to and from the macros rest on their typica
      - Budget
    * - ``core_clk`` register to register
      - 1,000 ps less 30 ps uncertainty, clock-to-output, setup and the uncommon-path derate, about 850 ps of logic
-       and wire (about 810 ps before the 5% data derate)
+       and wire (about 810 ps before the 5% data derate), less the skew between the two registers, which the
+       propagated clocks give and which can reach 80 ps across the die
    * - DFE pin to flop, flop to pin
      - 1,000 − 650 − 30 = 320 ps, from the mean clock arrival
    * - AHB inputs and outputs
