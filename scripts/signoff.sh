@@ -5,7 +5,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${NUM_CORES:-8}
-results=build/flow/results/asap7/malatya_bist/base
+variant=${VARIANT:-eco}
+results=build/flow/results/asap7/malatya_bist/${variant}
 final_db=${FINAL_DB:-${results}/6_final.odb}
 final_spef=${FINAL_SPEF:-${results}/6_final.spef}
 passed=0
@@ -31,14 +32,17 @@ step() {
 # Run the sign-off command whole and pass only on its PASS verdict
 signoff_whole() {
     local out=build/signoff-full
-    signoff run signoff/malatya_bist.toml -j "${threads}" --out "${out}" | tee "${out}.log"
+    signoff run signoff/malatya_bist.toml -D variant="${variant}" -j "${threads}" --out "${out}" | tee "${out}.log"
     local status=${PIPESTATUS[0]}
     tail -n 1 "${out}.log"
     tail -n 1 "${out}.log" | grep -q "SIGNOFF PASS" && [ "${status}" -eq 0 ]
 }
 
-# Build every level from the RTL to the GDS
+# Build every level from the RTL to the GDS, then mend on the routed database what routing moved
 step build make final NUM_CORES="${threads}"
+if [ "${variant}" = "eco" ]; then
+    step eco make eco NUM_CORES="${threads}"
+fi
 
 # Judge the layout
 step signoff signoff_whole
