@@ -15,3 +15,19 @@ foreach net [$block getNets] {
     }
 }
 puts "Renamed $renamed nets that shared a name with an instance"
+
+# Rename nets that carry a port's name but not the port
+# A port buffer added after synthesis moves the port to a net of its own and leaves the port's name on the net
+# that it buffers, so the final netlist would read that net as the port and the buffer as a loop.
+set renamed 0
+foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net != "NULL" && $net != [$bterm getNet]} {
+        set name "[string map {[ _ ] {}} [$bterm getName]]_internal"
+        if {[$block findNet $name] != "NULL" || ![$net rename $name]} {
+            utl::error FLW 972 "cannot rename net [$net getName]"
+        }
+        incr renamed
+    }
+}
+puts "Renamed $renamed nets that carried a port's name but not the port"

@@ -120,6 +120,9 @@ foreach bterm [$block getBTerms] {
         set buffer [add_buffer $buffer_name BUFx2_ASAP7_75t_L $x $y]
         [$buffer findITerm A] connect $net
         $bterm connect [[$buffer findITerm Y] getNet]
+        if {[$net getName] == $name} {
+            $net rename "[string map {[ _ ] {}} $name]_internal"
+        }
     }
     puts "test_clocks: port buffer on $name"
     incr port_buffers
