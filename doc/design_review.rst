@@ -106,7 +106,7 @@ and the grid departed from the first plan.
      - serious
      - Mux at the pin and a trunk on M6 and M7 at double width and spacing, about 260 ps in all.
      - clock tree run and the insertion and skew script at SS
-     - open
+     - closed
    * - R11
      - The DAC lanes miss their window with a plain forwarding buffer.
      - Port flop clock-to-output is 73 ps at SS and 39 ps at FF, a ``BUFx4`` 34 ps and 20 ps. Data lands about
@@ -115,7 +115,7 @@ and the grid departed from the first plan.
      - A forwarding path delay-matched to the port flop at SS and FF, and the DAC pins within about 30 um of
        ``dac_fclk`` with each port flop beside its pin (the ADC likewise).
      - per-lane table at SS and FF
-     - open
+     - closed
    * - R12
      - Carry-save words shifted one by one give wrong rotations.
      - When a pair has wrapped, shifting each word is wrong. In four bits, 0100 + 0100 + 1000 compresses to sum
@@ -167,7 +167,7 @@ and the grid departed from the first plan.
      - The block takes 2.5% and the top level 0.5% of the 3% on each rail, at sign-off's analysis corner (Malatya-BIST
        specification, section Power grid).
      - sign-off ``ir`` on the routed layout, read against 2.5%
-     - open
+     - closed
    * - R18
      - The ``core_clk`` insertion estimate had no margin, and its segments did not add up.
      - The stated total of 320 to 360 ps against its own segments of 285 to 375 ps; a routed 340 ps leaves nothing for
@@ -177,7 +177,7 @@ and the grid departed from the first plan.
        the limits hold without derates for every register and SRAM pin, and is checked at the tree stage and on the
        routed layout.
      - ``make clock-tree-report`` at the tree stage and on the routed layout
-     - open
+     - closed
    * - R19
      - The SRAM clock pins could arrive far from the registers.
      - The east-column top macro lies about 342 um along the planned tree; joined at the registers' median it would
@@ -186,7 +186,7 @@ and the grid departed from the first plan.
      - The field has a branch of its own with a buffer in each column's channel, joined at the tree level that brings
        its macros nearest the registers' median. The SRAM pins count toward the insertion and skew limits.
      - ``scripts/clock_paths.tcl`` and ``make clock-tree-report`` (SRAM pins 277.5 to 326.6 ps at the tree stage)
-     - open
+     - closed
    * - R20
      - The ADC lane match was stated but not designed.
      - The mux, root and a leaf give the capture flops at least 105 ps of clock, against 10 to 20 ps of data delay
@@ -195,7 +195,7 @@ and the grid departed from the first plan.
      - The lane flops hang on a branch of their own from the mux at the pin, and each lane's input buffer is sized to
        match (``flow/adc_branch.tcl``).
      - ``make converter-lanes`` at SS and FF
-     - open
+     - closed
    * - R21
      - Matching the DAC forwarding path to clock-to-output leaves the edge near the late limit.
      - With OCV and the leaf spread the nominal edge lies 13 ps late against a window that ends at 10 ps late.
@@ -203,7 +203,7 @@ and the grid departed from the first plan.
      - The forwarding pair is chosen from 308 kit pairs for the best worst slack over SS and FF at the pins, and all
        29 output buffers have one master.
      - ``make forward-lanes`` at the tree stage, ``make converter-lanes`` and sign-off timing on the routed layout
-     - open
+     - closed
    * - R22
      - The scan-shift delay chains might protect no path, or drift at FF.
      - No chain crosses trees; and a chain matched at SS can drift about 40 ps at FF.
@@ -235,7 +235,7 @@ and the grid departed from the first plan.
      - minor
      - The budget row names the skew, which the propagated clocks give in every timing run.
      - sign-off ``slack``, setup at SS
-     - open
+     - closed
    * - R26
      - The DFE budget ignored the port registers' spread about the mean.
      - A DFE output flop 50 ps late has about 254 ps to its pin.
@@ -243,7 +243,7 @@ and the grid departed from the first plan.
      - None in the plan: the ports are timed from the mean arrival with the propagated clock of each port register, so
        the spread is in every DFE path that sign-off times.
      - sign-off ``slack`` and ``clocks`` (port skew)
-     - open
+     - closed
    * - R27
      - The macro power for IR differed from the requirement.
      - Sign-off adds the requirement's 3 mW and 2 mW to each macro's Liberty power.
@@ -266,12 +266,10 @@ and the grid departed from the first plan.
      - none needed
      - closed
 
-A row stays open until the run that covers it has landed and passes. The testbench rows are closed, since every bench run
-passes under sign-off's bench check. R8 and R9 are closed by the trial placement (the
-floorplan check, placed timing and the SLVT share), recorded in the run record "Trial synthesis and placement". R10
-stays open: on the routed layout ``core_clk`` has 387.4 ps of insertion delay against 350 ps and 80.2 ps of skew
-against 80 ps at SS, with the mux at the pin and the clock gates at their registers' centre (run records "Clock
-roots, ADC branch and global route" and "Sign-off"). R11 stays open: the per-lane table from the flow's extracted
-parasitics puts every ADC lane within ±40 ps at SS and FF and every DAC lane within ±40 ps at FF, but two DAC lanes
-at SS lie 0.5 and 0.2 ps beyond −40 ps. The cause is a mix of output buffers on the lanes, which the ECO stage is
-meant to remove; that stage has not yet run to completion on this layout.
+A row stays open until the run that covers it has landed and passes. The testbench rows are closed, since every
+bench run passes under sign-off's bench check. R8 and R9 are closed by the trial placement, recorded in the run record
+"Trial synthesis and placement". R10, R11 and R17 to R21 are closed by the closure layout (run records "Closure
+layout" and "Sign-off of the closure layout"): ``core_clk`` has 335.6 ps of insertion delay and 68.4 ps of skew at
+SS with its 14 SRAM pins at 269.2 to 313.0 ps, all 58 lanes lie inside their windows at SS and FF, and the static
+drop is 2.00% on VSS and 2.22% on VDD. R22 stays open: shift mode still misses hold on port inputs by up to 57.8 ps
+at SS on the routed layout.

@@ -88,3 +88,33 @@ against the forwarded ``dac_fclk``, read as failing there until the tree and the
      - 8 router markers
      - 118,342 logic cells, 53.38%
      - Detailed route, Sign-off
+   * - trial trees (four, from the first whole run's placement)
+     - 5bcdf5f before commit
+     - clock tree
+     - ungated core_clk registers 317.3 to 389.5 ps with SLVT buffers (placement estimate)
+     - 
+     - shift mode −87.8 before and +10.1 after repair (placement estimate)
+     - not routed
+     - not routed
+     - 
+     - Clock tree closure
+   * - closure layout
+     - 5bcdf5f to the tree stage, 6fbe3a8 from global route
+     - GDS
+     - func +1.3 at SS, +2.1 at FF (extracted, ECO stage's judgement)
+     - 0
+     - func −1.8 at FF (TNS −3.0); shift −27.5 at SS, −19.5 at FF
+     - 0
+     - 0 router markers, 0 antenna violations
+     - 118,313 logic cells, 53.46%
+     - Closure layout
+   * - sign-off of the closure layout
+     - 0c65078
+     - whole sign-off run with --record
+     - func +28.1 at SS, DAC lanes +1.3; shift +5,536
+     - 0
+     - func +3.1 at FF; shift −57.8 at SS (41 endpoints)
+     - 0
+     - 0 router markers; drc pass
+     - 118,313 logic cells, 16,111 um2
+     - Sign-off of the closure layout

@@ -7,38 +7,48 @@ sequencer runs programs from two ping-ponged banks. In mission mode the DFE's sa
 samples to the DFE unchanged. A host loads programs and reads results over AHB-Lite. The block is built flat in
 ASAP7 at 1.0 GHz, with 14 SRAM macros, as the level `malatya_bist`.
 
-![Routed layout: M2 blue, M3 green, M4 orange, M5 purple, M6 teal, M7 red, supply mesh grey](runs/routed_layout.png)
+![Malatya-BIST layout by unit: cells coloured by their top-level instance, the 14 SRAM macros in grey, ports as ticks on their edges](runs/layout_units.png)
 
-The design is not signed off. It has been taken to GDS once, and the whole sign-off run on that layout fails (see
-below and [Sign-off](runs/signoff.rst)). The RTL is frozen (see RTL freeze).
+The picture shows the closure layout (base variant, commit 6fbe3a8), drawn by `make picture`. Each cell has the
+colour of its top-level instance, the SRAM banks are grey, and each port is a tick on its edge: DFE on the north,
+DAC, `core_clk` and ADC on the south, AHB-Lite on the west.
+
+The design is not signed off. The whole sign-off run on the closure layout ends SIGNOFF FAIL with three misses left:
+shift-mode hold on port inputs (−57.8 ps at SS), scan-enable slew 4% over its limit, and `core_clk` port skew of
+53.4 to 54.4 ps against 50 ps ([Sign-off of the closure layout](runs/signoff_closure.rst)). The RTL is frozen (see
+RTL freeze).
 
 ## Targets and results
 
-Figures come from the routed layout of the run records [Detailed route](runs/detailed_route.rst) and
-[Sign-off](runs/signoff.rst), with the parasitics that the flow extracts (`6_final.spef`), one corner loaded at a
-time, 5% OCV and the specification's uncertainty. Every path to or from an SRAM rests on its typical-only model,
-so those figures are estimates.
+Figures come from the closure layout of the run records [Closure layout](runs/closure_route.rst) and
+[Sign-off of the closure layout](runs/signoff_closure.rst), routed from commit 6fbe3a8 and judged at commit
+0c65078, with the parasitics that sign-off or the flow extracts, one corner loaded at a time, 5% OCV and the
+specification's uncertainty. Every path to or from an SRAM rests on its typical-only model, so those figures are
+estimates.
 
-| Target | Specification | Measured on the routed layout | Status |
-|---|---|---|---|
-| Setup | 1.0 GHz core_clk and adc_fclk, 250 MHz hclk, at SS | WNS +65.6 ps (core_clk), +89.6 ps (adc_fclk), +106.6 ps (hclk), +1.4 ps (DAC lanes) | met |
-| Hold | at FF, and in sign-off at every corner and mode | core_clk −17.0 ps at FF (6 endpoints, scan inputs); DAC lanes −8.5 ps at SS; shift mode down to −274 ps | open |
-| DAC lanes | edge within ±40 ps of dac_fclk at the pins | FF −16.2 to +9.2 ps; SS −40.5 to +8.6 ps, 2 lanes beyond −40 ps | open |
-| ADC lanes | data delay matches the flop's adc_fclk insertion within ±40 ps | SS −26.2 to +23.2 ps, FF −16.5 to +6.8 ps | met |
-| core_clk insertion and skew | ≤ 350 ps, ≤ 80 ps at SS | 387.4 ps, 80.2 ps (`make clock-tree-report`) | open |
-| Cells | about 50,000 placed; size limit 1.5 × 100,000 synthesized | 125,815 synthesized, 118,342 logic cells routed | see note |
-| Utilization | 53% at the start | 53.38% routed, fill left out | met |
-| Outline | 1.5:1, long edges north and south | 271.62 × 182.52 um die, 49,576.1 um2 | frozen |
-| SLVT share | ≤ 28% of cells | 12.55% routed | met |
-| Routing | no overflow, no DRC marker | overflow 0; 8 router markers (M4 spacing at SRAM pins); antenna 0 | open |
-| Static IR drop | ≤ 3% per rail | VSS 4.88%, VDD 3.43% at 142.0 mW (sign-off) | open |
-| Dwell | two-bin 4,096-sample step in ≤ 2,112 cycles | at most 2,109 (bench, workload run) | met |
-| Mission latency | ≤ 3 cycles, DFE pins to DAC pins | 3 (bench, mission run) | met |
-| Bench | every run passes | 9 of 9 runs, with the DAC pin check in each | met |
-| Coverage | 90% of lines and branches | 100% and 100% | met |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors change no output (see Testbench) | met |
-| Scan chains | 16, each in one clock domain | 16 chains shift at their length on the final netlist, 10,942 flops (`make scan-shift`) | met |
-| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF FAIL: 23 checks pass; slack, electrical, ir and routing fail, record stopped, and clocks, run again alone, fails port skew at SS and TT ([Sign-off](runs/signoff.rst)) | open |
+| Target | Specification | Measured on the closure layout | Run | Status |
+|---|---|---|---|---|
+| Setup | 1.0 GHz core_clk and adc_fclk, 250 MHz hclk, at SS | func +28.1 ps at SS, DAC lanes +1.3 ps; shift +5,536 ps | sign-off | met |
+| Hold, func | at every corner | +19.7 ps at SS, +14.1 at TT, +3.1 at FF; DAC lanes +2.4 ps at SS | sign-off | met |
+| Hold, shift | at every corner | −57.8 ps at SS (41 endpoints), −26.7 at TT, −20.7 at FF, port inputs | sign-off | open |
+| DAC lanes | edge within ±40 ps of dac_fclk at the pins | SS −29.6 to +8.7 ps, FF −14.1 to +7.9 ps, all inside −32 to +10 ps | `make converter-lanes` | met |
+| ADC lanes | data delay matches the flop's adc_fclk insertion within ±40 ps | SS −31.6 to +17.2 ps, FF −21.1 to +8.4 ps | `make converter-lanes` | met |
+| core_clk insertion and skew | ≤ 350 ps, ≤ 80 ps at SS | 335.6 ps, 68.4 ps | `make clock-tree-report` | met |
+| core_clk port skew | port registers within 50 ps of the mean at every corner | 53.4 ps at SS, 53.1 at TT, 54.4 at FF | sign-off | open |
+| Slew | 0.32 ns on data pins | scan-enable pins up to 0.3325 ns at FF; the test_mode nets pass | sign-off | open |
+| Cells | about 50,000 placed; size limit 1.5 × 100,000 synthesized | 125,815 synthesized, 118,313 logic cells routed, 16,111 um2 | sign-off, `make vt-share` | see note |
+| Utilization | 53% at the start | 53.46% routed, fill left out | `make vt-share` | met |
+| Outline | 1.5:1, long edges north and south | 271.62 × 182.52 um die, 49,576.1 um2 | sign-off goals | frozen |
+| SLVT share | ≤ 28% of cells | 13.01% | `make vt-share` | met |
+| Routing | no overflow, no DRC marker | overflow 0; 0 router markers; antenna 0 | flow, sign-off | met |
+| Static IR drop | ≤ 3% per rail for the chip, 2.5% of it for the block | VSS 2.00%, VDD 2.22% at 143.9 mW | sign-off | met |
+| Dwell | two-bin 4,096-sample step in ≤ 2,112 cycles | at most 2,109 (bench, workload run) | sign-off bench | met |
+| Mission latency | ≤ 3 cycles, DFE pins to DAC pins | 3 (bench, mission run) | sign-off bench | met |
+| Bench | every run passes | 9 of 9 runs, with the DAC pin check in each | sign-off bench | met |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off | met |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors change no output (see Testbench) | sign-off | met |
+| Scan chains | 16, each in one clock domain | 16 chains shift at their length, 10,942 flops | `make scan-shift` | met |
+| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF FAIL: 23 pass; slack (shift hold) and electrical (slew) fail, clocks open (port skew) | sign-off | open |
 
 The cell count is more than twice the planned 50,000, because each of the eight CORDIC pipelines maps to about
 12,700 ASAP7 cells. `N_BINS` stays at 2, since one bin cannot measure two bins in one 2,048-cycle dwell. The choice
@@ -69,11 +79,14 @@ needs and does not ship; only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, four-state reset simulation, sign-off's function checks (bench, coverage, mutants), the flow through placement, the floorplan check and its bad-input run, utilization and the SLVT share, and `signoff run --early` on the placed database; 32 min 24 s on 4 threads in a clean clone, over the 20 minutes aimed at, mostly synthesis and placement |
+| `make ci` | the test command: model self-check, four-state reset simulation, sign-off's function checks (bench, coverage, mutants) beside the flow through placement, then the floorplan check and its bad-input run, utilization and the SLVT share, and `signoff run --early` on the placed database side by side; 38 min 42 s in a clean clone on a loaded machine (9 passed), over the 20 minutes aimed at, since placement alone took 32 min 49 s there |
 | `tb/run.sh` | builds the testbench with Verilator and runs every run; `--bad`, `--bad-dac` and `--bad-dwell` are its bad-input runs |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage into `build/flow`; each restarts from the stage whose inputs changed |
-| `make eco` | the scripted ECO stage on the routed database, into the `eco` flow variant (`flow/eco.tcl`) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` whole and the checks below on the layout (`scripts/signoff.sh`); about four hours on 8 threads, with a 38 GB peak in detailed routing |
+| `make eco` | the scripted ECO stage on the routed database, into the `eco` flow variant (`flow/eco.tcl`); it judges both modes at SS and FF and repairs in func mode |
+| `make eco-shift` | a second ECO round on the `eco` variant that repairs with the shift-mode constraints |
+| `make views VARIANT=eco` | the hand-off views into `build/views`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of both modes, each read back; `views-check` compares the SS Liberty with the layout at the DFE and AHB ports, and `views-check-bad` is its bad-input run |
+| `make picture VARIANT=eco` | the unit picture `runs/layout_units.png` from the final database |
+| `make signoff` | every level from a clean checkout to GDS and the ECO stage, then `signoff run` whole on the `eco` variant and the checks below on its layout (`scripts/signoff.sh`); about four hours on 8 threads, with a 40 GB peak in the ECO stage's routing |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make fourstate` | four-state Icarus simulation: no control output is unknown after reset, with its bad input |
 | `make scan-shift SCAN_DB=...` | shifts a pattern through every scan chain of a database's netlist (Icarus) |
@@ -158,21 +171,22 @@ It would matter only for a core reset shorter than 14 cycles.
 - [Malatya-BIST specification](doc/specification.rst), with the floorplan, clocking, power and budgets
 - [Malatya-BIST interface](doc/interface.rst): ports, registers, memories, word formats and the sample arithmetic
 - [Design review](doc/design_review.rst): the review's findings and what covers each
+- [Integration notes](doc/integration.rst): outline, orientation, pins, power, clocks and the figures at the pins for the top level
 - [Runs](runs/runs.rst): the table of runs
 
 ## Open work
 
-The sign-off misses stand in `signoff/pending` with their figures. In short:
+The sign-off misses stand in `signoff/pending` with their figures:
 
-- core_clk insertion delay (387.4 ps against 350 ps) and skew (80.2 ps against 80 ps). The latest sinks are
-  ungated registers scattered over the die, on leaves up to 77 um from them ([Clock roots, ADC branch and global
-  route](runs/clock_roots.rst)).
-- Hold: six scan-input paths at every corner in func mode (down to −17.9 ps), the DAC lanes at SS (−8.5 ps), and
-  shift mode, where the flow repairs no hold (down to −274 ps on paths between the hclk and core_clk trees).
-- DAC lanes at SS: 23 lanes use BUFx6f output buffers and six BUFx2, about 17 ps apart. The ECO stage sets them to
-  one master, but its first run on this layout was stopped when the machine ran out of memory.
-- Slew on the test_mode nets to the clock muxes, now at the south pins (0.48 ns against 0.32 ns), and six scan
-  ports without a port buffer.
-- 8 router markers on M4 at SRAM read-data pins.
-- Static IR drop over the SRAM field: 4.88% on VSS and 3.43% on VDD against 3%.
-- The clock trunk is routed where the router puts it, at double spacing; the plan's M6 and M7 trunk is not held.
+- Shift-mode hold on port inputs, −57.8 ps at SS. These paths held at the placement estimate after the shift-mode
+  repair before routing and lost 60 to 70 ps in routing. `make eco-shift` repairs on the routed database with the
+  shift constraints and has not run. The ECO stage in func mode was started on this layout and stopped after 50
+  minutes in its second detailed-routing pass, with 652 markers, so that sign-off could run.
+- Scan-enable slew, up to 0.3325 ns against 0.32 ns on leaves of the `scan_en` buffer tree.
+- `core_clk` port skew, 53.4 to 54.4 ps against 50 ps. The ungated registers, which hold the port registers, arrive
+  about 25 ps after the gated ones.
+- The clock trunk is routed where the router puts it, at double spacing; global routing takes one layer range for
+  every clock net, so the plan's M6 and M7 trunk is not held.
+- The tree stage still adds 2,847 hold buffers after the tree, more than the 2,560 of the first whole run.
+- `make signoff` has not been run whole from a clean checkout, and CI took 38 min 42 s in a clean clone.
+- The logic behind mutants 13 and 99 serves no function (see Testbench); removing it would change the frozen RTL.
