@@ -22,7 +22,7 @@ Outline
    * - Core
      - 267.30 x 178.20 um, 2.16 um inside the outline on every side
    * - SRAM field
-     - twelve 256x64 macros in four columns of three, against the east side of the core, 126 um tall
+     - twelve 256x64 macros in four columns of three, one M4 track apart, against the east side of the core, 126.1 um tall
    * - Program banks
      - two 128x64 macros in the north strip, west of the field
 
@@ -484,11 +484,11 @@ lengths come from the scan shift simulation named under Figures at the pins and 
 Figures at the pins
 -------------------
 
-Every figure below was measured on one layout, the base flow variant routed at commit 3c2d465 and finished at
-commit f10b709. Sign-off means the first whole sign-off run on that layout (run record "Sign-off", commit 34265c2),
-with the parasitics that it extracts, 5% OCV and the specification's uncertainty. The project's checks named in the
-Run column ran beside it on the same database. Figures marked as estimates rest on the typical-only SRAM models (see
-below).
+Every figure below was measured on the closure layout, the base flow variant routed from commit 6fbe3a8 (run record
+"Closure layout"). Sign-off means the whole sign-off run on that layout at commit 0c65078 (run record "Sign-off of
+the closure layout"), with the parasitics that it extracts, 5% OCV and the specification's uncertainty. The
+project's checks named in the Run column ran on the same database with the flow's extracted parasitics. Figures
+marked as estimates rest on the typical-only SRAM models (see below).
 
 .. list-table::
    :header-rows: 1
@@ -497,74 +497,66 @@ below).
      - Limit
      - Measured
      - Run
-   * - ``core_clk`` mean arrival at the registers, the insertion delay to balance against (estimate)
+   * - ``core_clk`` mean arrival at its registers, the insertion delay to balance against (estimate)
      - 
-     - 315.6 ps at SS, 243.4 ps at TT, 203.3 ps at FF
-     - Sign-off, timing in functional mode
+     - 273.5 ps at SS, 216.2 ps at TT, 186.6 ps at FF
+     - Sign-off, clocks check
    * - ``core_clk`` earliest and latest register arrival, and skew, at SS (estimate)
      - latest 350 ps, skew 80 ps
-     - 307.2 and 387.4 ps, skew 80.2 ps
+     - 267.2 and 335.6 ps, skew 68.4 ps; SRAM clock pins 269.2 to 313.0 ps
      - ``make clock-tree-report``
    * - ``core_clk`` port registers more than 50 ps from the mean arrival (estimate)
      - none
-     - 24 of 79 at SS (worst 57.3 ps, ``u_bridge/staging[23]``), 2 at TT (51.8 ps)
-     - Sign-off, clocks check run alone
+     - 25 of 81 at SS (worst 53.4 ps, ``u_bridge/staging[25]``), 15 at TT (53.1 ps), 27 at FF (54.4 ps)
+     - Sign-off, clocks check
    * - ``adc_fclk`` mean arrival at its registers
      - 
-     - 161.8 ps at SS, 123.5 ps at TT, 102.4 ps at FF
-     - Sign-off, timing in functional mode
+     - 149.9 ps at SS, 115.6 ps at TT, 97.5 ps at FF
+     - Sign-off, clocks check
    * - ``hclk`` mean arrival at its registers
      - 
-     - 138.4 ps at SS, 104.3 ps at TT, 85.0 ps at FF
-     - Sign-off, timing in functional mode
-   * - ``scan_clk`` mean arrival at the registers
+     - 110.3 ps at SS, 84.5 ps at TT, 70.7 ps at FF
+     - Sign-off, clocks check
+   * - ``scan_clk`` mean arrival at the registers, shift mode
      - 
-     - 530.1 ps at SS, 400.7 ps at TT, 328.0 ps at FF
-     - Sign-off, timing in shift mode
+     - 573.9 ps at SS, 430.8 ps at TT, 352.1 ps at FF
+     - Sign-off, clocks check
    * - DFE inputs, worst slack
      - 0 ps
-     - setup +62.5 ps at SS (``dfe_tx_data[0]``), hold +3.7 ps at FF (``dfe_tx_data[20]``)
+     - setup +28.1 ps at SS (``dfe_tx_data[5]``), hold +19.9 ps at FF (``dfe_tx_data[27]``)
      - Sign-off, timing in functional mode
    * - DFE outputs, worst slack
      - 0 ps
-     - setup +80.5 ps at SS (``dfe_rx_data[13]``), hold +87.4 ps at FF (``dfe_rx_data[3]``)
+     - setup +82.3 ps at SS (``dfe_rx_data[10]``), hold +93.8 ps at FF (``dfe_rx_data[15]``)
      - Sign-off, timing in functional mode
    * - AHB inputs, worst slack
      - 0 ps
-     - setup +1,731.9 ps at SS (``haddr[7]``), hold +6.0 ps at FF (``hwdata[10]``)
+     - setup +1,665.1 ps at SS (``haddr[10]``), hold +23.4 ps at FF (``hready``)
      - Sign-off, timing in functional mode
    * - AHB outputs, worst slack
      - 0 ps
-     - setup +1,868.7 ps at SS (``hrdata[10]``), hold +59.9 ps at FF (``hrdata[28]``)
+     - setup +1,872.8 ps at SS (``hrdata[31]``), hold +61.8 ps at FF (``hresp``)
      - Sign-off, timing in functional mode
    * - DAC lanes, data edge against ``dac_fclk`` at the pins
-     - ±40 ps
-     - SS −40.5 to +8.6 ps, with ``dac_data[9]`` and ``dac_data[11]`` beyond −40 ps, and FF −16.2 to +9.2 ps
+     - ±40 ps, and −32 to +10 ps after uncertainty
+     - SS −29.6 to +8.7 ps, FF −14.1 to +7.9 ps, all 29 lanes inside −32 to +10 ps
      - ``make converter-lanes``
    * - DAC lanes, worst slack
      - 0 ps
-     - setup +1.4 ps at SS, hold −8.5 ps at SS (23 lanes), +7.2 ps at TT, +15.8 ps at FF
+     - setup +1.3 ps at SS, hold +2.4 ps at SS, +12.3 ps at TT, +17.9 ps at FF
      - Sign-off, timing in functional mode
    * - ADC lanes, data delay less the capture flop's ``adc_fclk`` insertion
      - ±40 ps
-     - SS −26.2 to +23.2 ps, FF −16.5 to +6.8 ps
+     - SS −31.6 to +17.2 ps, FF −21.1 to +8.4 ps
      - ``make converter-lanes``
-   * - ADC lanes, worst slack
-     - 0 ps
-     - setup +179.0 ps at SS, hold +224.1 ps at SS
-     - Sign-off, timing in functional mode
-   * - Raw resets to their synchronizers, worst slack
-     - 0 ps against 1.0 ns
-     - +931.0 ps at SS (``adc_rst_n``)
-     - Sign-off, timing in functional mode
    * - Scan inputs in functional mode, worst hold slack
      - 0 ps
-     - −17.9 ps at SS, −16.2 ps at FF (``scan_in[9]``)
+     - +19.7 ps at SS, +3.1 ps at FF over all functional endpoints
      - Sign-off, timing in functional mode
    * - Pins in shift mode, worst hold slack
      - 0 ps
-     - ``scan_in`` −54.0 ps, ``scan_out`` −118.2 ps, ``hrdata`` −130.3 ps and ``core_rst_n`` −125.0 ps at SS,
-       ``dfe_tx_data`` −17.0 ps at FF, and down to −274 ps inside the block
+     - −57.8 ps at SS (``scan_in[14]``, 41 endpoints), −26.7 ps at TT, −20.7 ps at FF (``core_rst_n``); output
+       hold +59.5 ps at FF
      - Sign-off, timing in shift mode
    * - Mission latency, DFE pins to DAC pins
      - 3 cycles
@@ -573,27 +565,18 @@ below).
    * - Scan chains
      - 16, each in one domain
      - lengths as under Scan, 10,942 flops, every chain shifts at its length
-     - ``make scan-shift`` on the final netlist
+     - ``make scan-shift`` on the final database
    * - Power at the workload run, TT (estimate)
      - 
-     - 142.0 mW, of which 79.5 mW in the 14 SRAMs
+     - 143.9 mW, of which 79.5 mW in the 14 SRAMs
      - Sign-off, power check, with the activity of the bench's ``workload`` run
-   * - Static IR drop, feed points before the bump model (estimate)
-     - 3% per rail
-     - ``VDD`` 3.43% (24.0 mV), ``VSS`` 4.88% (34.2 mV)
-     - Sign-off, ir check
    * - Static IR drop, bump model as under Power (estimate)
-     - 3% per rail
-     - ``VDD`` 3.48% (24.3 mV), ``VSS`` 2.35% (16.4 mV)
-     - ``pads16``, sign-off's ir check alone on the same layout (run record "Power grid and IR drop")
-   * - Static IR drop, strengthened M7 and M8 grid (estimate, not a routed layout)
-     - 3% per rail
-     - ``VDD`` 2.22% (15.5 mV), ``VSS`` 1.91% (13.4 mV)
-     - ``final`` estimate on a copy of the layout with its grid rebuilt (run record "Power grid and IR drop")
+     - 3% per rail for the chip, 2.5% for the block
+     - ``VDD`` 2.22% (15.5 mV) at ``capture_ram[1]``, ``VSS`` 2.00% (14.0 mV) at ``sram_column_clock_2``
+     - Sign-off, ir check
 
-The misses in this table stand open in the run record "Sign-off", and the block is not signed off. A hold miss in
-shift mode can corrupt a scan load at any shift frequency. At SS the DAC lanes miss the DAC's window by up to 0.5 ps
-without uncertainty and by up to 8.5 ps with it.
+The shift-mode hold misses and the ``core_clk`` port skew in this table stand open in ``signoff/pending``, and the
+block is not signed off. A hold miss in shift mode can corrupt a scan load at any shift frequency.
 
 Estimates
 ---------
