@@ -79,7 +79,7 @@ needs and does not ship; only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, four-state reset simulation, sign-off's function checks (bench, coverage, mutants) beside the flow through placement, then the floorplan check and its bad-input run, utilization and the SLVT share, and `signoff run --early` on the placed database side by side; 38 min 42 s in a clean clone on a loaded machine (9 passed), over the 20 minutes aimed at, since placement alone took 32 min 49 s there |
+| `make ci` | the test command: model self-check, four-state reset simulation, sign-off's function checks (bench, coverage, mutants) beside the flow through placement, then the floorplan check and its bad-input run, utilization and the SLVT share, and `signoff run --early` on the placed database side by side; 27 min 14 s in a clean clone of commit 00b3906 at 8 threads for placement (9 passed), over the 20 minutes aimed at, since placement alone took 22 min 30 s; 38 min 42 s on a loaded machine |
 | `tb/run.sh` | builds the testbench with Verilator and runs every run; `--bad`, `--bad-dac` and `--bad-dwell` are its bad-input runs |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage into `build/flow`; each restarts from the stage whose inputs changed |
 | `make eco` | the scripted ECO stage on the routed database, into the `eco` flow variant (`flow/eco.tcl`); it judges both modes at SS and FF and repairs in func mode |
@@ -188,5 +188,5 @@ The sign-off misses stand in `signoff/pending` with their figures:
 - The clock trunk is routed where the router puts it, at double spacing; global routing takes one layer range for
   every clock net, so the plan's M6 and M7 trunk is not held.
 - The tree stage still adds 2,847 hold buffers after the tree, more than the 2,560 of the first whole run.
-- `make signoff` has not been run whole from a clean checkout, and CI took 38 min 42 s in a clean clone.
+- `make signoff` has not been run whole from a clean checkout, and CI takes 27 min 14 s in a clean clone, over the 20 minutes aimed at.
 - The logic behind mutants 13 and 99 serves no function (see Testbench); removing it would change the frozen RTL.
