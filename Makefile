@@ -40,14 +40,22 @@ floorplan:
 place:
 	$(ORFS) place
 
-check-floorplan: place
+# The flow's variables, written again by each check unless FLOW_VARS_STEP names another command (CI writes them once
+# and runs the two checks side by side)
+FLOW_VARS_STEP ?= $(ORFS) vars
+
+.PHONY: vars
+vars:
 	$(ORFS) vars
+
+check-floorplan: place
+	$(FLOW_VARS_STEP)
 	FLOW_VARS=$(FLOW_OBJECTS)/vars.tcl PLACED_DB=$(FLOW_RESULTS)/3_place.odb \
 		$(OPENROAD) flow/check_placed.tcl
 
 # Pass only if the check rejects a copy of the placed database with one macro rotated
 check-floorplan-bad: place
-	$(ORFS) vars
+	$(FLOW_VARS_STEP)
 	mkdir -p $(FLOW_CHECK)
 	SOURCE_DB=$(FLOW_RESULTS)/3_place.odb BAD_DB=$(FLOW_CHECK)/rotated_macro.odb \
 		$(OPENROAD) tests/cases/rotate_macro.tcl
@@ -180,12 +188,19 @@ route: cts
 final: route
 	$(STAGE_ORFS) finish
 
-# Timing ECO on the routed database
-# flow/eco.tcl repairs the base variant's filled database in place and writes it as the eco variant's
-# 6_1_fill.odb, from which the flow's final report and GDS steps write that variant's 6_final.odb and 6_final.gds.
-# SLOW_SPEF and FAST_SPEF on the command line give the input's parasitics (else they are extracted), and
+# Timing ECO on the routed database, in two rounds of flow/eco.tcl
+# The first round reads the base variant's filled database. It drives the late core_clk leaves from one level up,
+# splits the nets over the slew limit, puts delay chains ahead of the shift-mode hold misses, repairs func hold (setup
+# passes on the routed layout) and routes every signal net again from its guides; it writes the eco variant's
+# 6_1_eco1.odb. Moving clock leaves changes shift-mode paths that func mode does not time (the crossings into the
+# hclk domain), so the second round measures shift mode again on that result and chains what now misses. Its
+# 6_1_fill.odb goes to the flow's final report and GDS steps, which write the variant's 6_final.odb and 6_final.gds.
+# SLOW_SPEF and FAST_SPEF on the command line give the first round's parasitics (else they are extracted), and
 # ECO_SETUP_MARGIN and ECO_HOLD_MARGIN the margins in ps (else the flow's).
-.PHONY: eco eco-shift
+.PHONY: eco
+
+ECO_ROUND1 ?= ECO_REPAIR=hold ECO_REROUTE=all
+ECO_ROUND2 ?= ECO_REPAIR=none ECO_REROUTE=all
 
 ECO_VARIANT = eco
 ECO_ORFS = $(STAGE_ORFS) FLOW_VARIANT=$(ECO_VARIANT)
@@ -194,16 +209,10 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/malatya_bist/$(ECO_VARIANT)
 
 eco: final
 	$(ECO_ORFS) vars
-	FLOW_VARS=$(ECO_OBJECTS)/vars.tcl DATABASE=$(FLOW_RESULTS)/6_1_fill.odb $(OPENROAD) flow/eco.tcl
-	$(ECO_ORFS) do-6_report do-gds
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	SPEF=$(ECO_RESULTS)/6_final.spef $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) \
-		TIMING_DB=$(ECO_RESULTS)/6_final.odb forward-lanes
-
-# A second round on the ECO's own result, repairing with the shift-mode constraints
-eco-shift:
-	$(ECO_ORFS) vars
-	FLOW_VARS=$(ECO_OBJECTS)/vars.tcl DATABASE=$(ECO_RESULTS)/6_1_fill.odb ECO_MODE=shift $(OPENROAD) flow/eco.tcl
+	FLOW_VARS=$(ECO_OBJECTS)/vars.tcl DATABASE=$(FLOW_RESULTS)/6_1_fill.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_eco1.odb \
+		$(ECO_ROUND1) $(OPENROAD) flow/eco.tcl
+	FLOW_VARS=$(ECO_OBJECTS)/vars.tcl DATABASE=$(ECO_RESULTS)/6_1_eco1.odb ECO_JUDGE_INPUT=0 \
+		$(ECO_ROUND2) $(OPENROAD) flow/eco.tcl
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	SPEF=$(ECO_RESULTS)/6_final.spef $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) \

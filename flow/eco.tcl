@@ -4,8 +4,20 @@
 # filled .odb beside its .sdc). SLOW_SPEF and FAST_SPEF may name the input's parasitics, and ECO_SETUP_MARGIN and
 # ECO_HOLD_MARGIN (ps) replace the flow's margins. ECO_DAC_BUFFER names the master that every DAC lane's output
 # buffer takes (default BUFx2_ASAP7_75t_L, empty to leave the lanes). Writes 6_1_fill.odb and 6_1_fill.sdc into
-# the variant's results. ECO_MODE names the constraints that it repairs with: func (default), the flow's own, or
+# the variant's results, or the database that ECO_OUTPUT names with its .sdc beside it. ECO_MODE names the constraints that it repairs with: func (default), the flow's own, or
 # shift, the sign-off shift mode. Timing is judged in both, with the tree built.
+#
+# Before the repair, three targeted steps run, each on the input's parasitics (ECO_TARGETED=0 skips them):
+# - Late clock leaves: each core_clk leaf buffer whose latest register arrives more than ECO_CLOCK_LATE_PS (40) after
+#   the mean register arrival is driven from one level up, by a new buffer beside it that copies its parent.
+# - Slew: the far loads of each net with a load pin over ECO_SLEW_PCT (95) percent of ECO_MAX_SLEW_PS (320) get a
+#   buffer of their own at their centre.
+# - Shift-mode hold: every flop input with less than ECO_SHIFT_HOLD_SELECT_PS (3) of hold in shift mode, at either
+#   corner, gets a chain of delay buffers ahead of it, long enough for ECO_SHIFT_HOLD_MARGIN_PS (12) at both. Shift mode is timed in sessions of its own with scan_en left
+#   free, so that the clock gates pass the clock to their registers as in sign-off's timing.
+# ECO_REPAIR lists the repair_timing passes (default "setup hold"). ECO_REROUTE is "changed" (default: destroy the
+# wires of the nets whose pins changed or moved) or "all" (every signal net's wires except unchanged clock and
+# don't-touch nets, routed again in detail from the stored guides).
 
 source $::env(FLOW_VARS)
 source $::env(FLOW_HOME)/scripts/util.tcl
@@ -106,10 +118,77 @@ if {$extracted in [dict values $spefs]} {
     extract_spef eco_extract_input $database $extracted
 }
 
-# Judge the input
+# Judge the input, unless ECO_JUDGE_INPUT is 0
 set judgement {}
-judge before $database $spefs
-progress "judged the input"
+if {![info exists ::env(ECO_JUDGE_INPUT)] || $::env(ECO_JUDGE_INPUT)} {
+    judge before $database $spefs
+    progress "judged the input"
+}
+
+# Measure each shift-mode hold miss at a corner, in a session of its own on the input
+# Sign-off holds scan_en at 1, which opens every clock gate; OpenSTA passes no clock through a gate whose SE is held
+# at 1, so here scan_en is left free and the gates pass the clock. Only flop data and scan inputs are kept.
+proc shift_hold_misses {corner spef margin} {
+    set text [read [set file [open [dict get $::mode_sdcs shift]]]]
+    close $file
+    if {![regsub -line {^set_case_analysis 1 \[get_ports scan_en\]$} $text "" text]} {
+        utl::error FLW 970 "the shift-mode constraints no longer hold scan_en by case analysis"
+    }
+    set free_sdc $::env(OBJECTS_DIR)/eco_shift_free.sdc
+    set file [open $free_sdc w]
+    puts $file "# Written by flow/eco.tcl from constraints/shift.sdc with scan_en left free\n$text"
+    close $file
+    set commands {}
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+        lappend commands [list read_liberty $library]
+    }
+    lappend commands [list read_db $::database]
+    lappend commands {set ::clock_tree_built 1}
+    lappend commands [list source $free_sdc]
+    lappend commands [list read_spef $spef]
+    lappend commands [list set margin $margin]
+    lappend commands {
+        set reference [get_pins u_hclk_mux_shift_delay_5/Y]
+        set stage [expr {[get_property $reference arrival_min_rise] - [get_property [get_pins u_hclk_mux_shift_delay_5/A] arrival_min_rise]}]
+        puts [format "eco_shift: stage %.2f" $stage]
+        foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+            set pin [get_property $path endpoint]
+            if {![regexp {/(D|SI)$} [get_full_name $pin]]} {
+                continue
+            }
+            puts [format "eco_shift: miss %s %.2f %s" [get_full_name $pin] [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+        }
+    }
+    set result [run_session eco_shift_hold_$corner $commands]
+    set stage ""
+    set misses [dict create]
+    foreach line [split $result \n] {
+        if {[regexp {^eco_shift: stage ([-0-9.]+)$} $line -> value]} {
+            set stage $value
+        } elseif {[regexp {^eco_shift: miss (\S+) ([-0-9.]+) (\S+)$} $line -> pin slack start]} {
+            dict set misses $pin [list $slack $start]
+        }
+    }
+    if {$stage == "" || $stage <= 0} {
+        puts $result
+        utl::error FLW 971 "no delay stage measured in shift mode at the $corner corner"
+    }
+    progress "shift mode at $corner: [dict size $misses] flop inputs under $margin ps of hold, delay stage $stage ps"
+    return [list $stage $misses]
+}
+
+set targeted [expr {[info exists ::env(ECO_TARGETED)] ? $::env(ECO_TARGETED) : 1}]
+set shift_margin [expr {[info exists ::env(ECO_SHIFT_HOLD_MARGIN_PS)] ? $::env(ECO_SHIFT_HOLD_MARGIN_PS) : 12.0}]
+set shift_select [expr {[info exists ::env(ECO_SHIFT_HOLD_SELECT_PS)] ? $::env(ECO_SHIFT_HOLD_SELECT_PS) : 3.0}]
+set shift_stage [dict create]
+set shift_misses [dict create]
+if {$targeted} {
+    foreach corner $corners {
+        lassign [shift_hold_misses $corner [dict get $spefs $corner] $shift_select] stage misses
+        dict set shift_stage $corner $stage
+        dict set shift_misses $corner $misses
+    }
+}
 
 # Load every corner for repair
 define_corners {*}$corners
@@ -230,12 +309,200 @@ if {![grt::have_routes]} {
     utl::error FLW 966 "$database holds no global routing guides"
 }
 
-# Repair setup, then hold without breaking the setup margin
+# Changes from here on are routed globally at -end_incremental
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-progress "repaired setup"
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
-progress "repaired hold"
+
+# Targeted steps on the input's parasitics
+# The steps are skipped with ECO_TARGETED=0.
+set db [ord::get_db]
+set eco_count 0
+proc eco_name {kind} {
+    incr ::eco_count
+    return "eco_${kind}_$::eco_count"
+}
+
+# Return the timing pin of an iterm, and the timing pin of a full pin name
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc named_pin {name} {
+    return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+# Return the centre of a list of iterms' instances in microns
+proc centre {iterms} {
+    set xs 0.0
+    set ys 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    return [list [expr {$xs / [llength $iterms] / $dbu}] [expr {$ys / [llength $iterms] / $dbu}]]
+}
+
+if {$targeted} {
+    # Late clock leaves: drive each from one level up
+    set late_limit [expr {[info exists ::env(ECO_CLOCK_LATE_PS)] ? $::env(ECO_CLOCK_LATE_PS) : 40.0}]
+    set clock_pins [all_registers -clock core_clk -clock_pins]
+    set total 0.0
+    foreach pin $clock_pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    set mean [expr {$total / [llength $clock_pins]}]
+    set late [dict create]
+    foreach pin $clock_pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival - $mean <= $late_limit} {
+            continue
+        }
+        set leaf [[[sta::sta_to_db_pin $pin] getNet] getName]
+        set driver ""
+        foreach iterm [[$block findNet $leaf] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver == "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            continue
+        }
+        set parent_net [[$driver findITerm A] getNet]
+        set parent ""
+        foreach iterm [$parent_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set parent [$iterm getInst]
+            }
+        }
+        if {$parent == "" || ![regexp {^BUF} [[$parent getMaster] getName]]} {
+            continue
+        }
+        dict set late [$parent getName] [$driver getName] [format %.1f [expr {$arrival - $mean}]]
+    }
+    puts [format "eco: mean core_clk register arrival %.1f ps at the slow corner" $mean]
+    dict for {parent_name leaves} $late {
+        set parent [$block findInst $parent_name]
+        set loads 0
+        foreach iterm [[[$parent findITerm Y] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads <= [dict size $leaves]} {
+            puts "eco: every leaf below $parent_name is late; left as it is"
+            continue
+        }
+        set iterms {}
+        dict for {leaf lateness} $leaves {
+            lappend iterms [[$block findInst $leaf] findITerm A]
+            puts "eco: leaf $leaf under $parent_name, latest register $lateness ps after the mean"
+        }
+        set name [eco_name clock]
+        set copy [odb::dbInst_create $block [$parent getMaster] $name]
+        set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+        lassign [centre $iterms] x y
+        $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $copy setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        set rule [[[$parent findITerm Y] getNet] getNonDefaultRule]
+        if {$rule != "NULL"} {
+            $net setNonDefaultRule $rule
+        }
+        [$copy findITerm A] connect [[$parent findITerm A] getNet]
+        [$copy findITerm Y] connect $net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        puts [format "eco: %s (%s) at %.1f %.1f drives %d leaves from %s" $name [[$parent getMaster] getName] $x $y \
+            [llength $iterms] [[[$parent findITerm A] getNet] getName]]
+    }
+    global_connect
+    progress "drove [dict size $late] groups of late clock leaves from one level up"
+
+    # Slew: give the far loads of each over-limit net a buffer of their own
+    set max_slew [expr {[info exists ::env(ECO_MAX_SLEW_PS)] ? $::env(ECO_MAX_SLEW_PS) : 320.0}]
+    set slew_pct [expr {[info exists ::env(ECO_SLEW_PCT)] ? $::env(ECO_SLEW_PCT) : 95.0}]
+    set slew_buffer [expr {[info exists ::env(ECO_SLEW_BUFFER)] ? $::env(ECO_SLEW_BUFFER) : "BUFx10_ASAP7_75t_SL"}]
+    set over [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] != "SIGNAL" || [$net getITermCount] < 16} {
+            continue
+        }
+        set worst 0.0
+        set slews {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set slew [get_property [sta_pin $iterm] slew_max]
+            lappend slews [list $iterm $slew]
+            set worst [expr {max($worst, $slew)}]
+        }
+        if {$worst > $max_slew * $slew_pct / 100.0} {
+            dict set over [$net getName] $slews
+        }
+    }
+    dict for {net_name slews} $over {
+        set far {}
+        foreach entry $slews {
+            if {[lindex $entry 1] > $max_slew * ($slew_pct - 10.0) / 100.0} {
+                lappend far [lindex $entry 0]
+            }
+        }
+        set name [eco_name slew]
+        set pins [lmap iterm $far {sta_pin $iterm}]
+        insert_buffer -buffer_cell $slew_buffer -net $net_name -load_pins $pins -location [centre $far] \
+            -buffer_name $name -net_name ${name}_net
+        puts "eco: $name ($slew_buffer) takes [llength $far] of the loads of $net_name"
+    }
+    progress "split [dict size $over] nets over $slew_pct% of the $max_slew ps slew limit"
+
+    # Shift-mode hold: a chain of delay buffers ahead of each missing flop input
+    set hold_cell [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : "BUFx2_ASAP7_75t_L"}]
+    set stages [dict create]
+    dict for {corner misses} $shift_misses {
+        set stage [dict get $shift_stage $corner]
+        dict for {pin entry} $misses {
+            set need [expr {int(ceil(($shift_margin - [lindex $entry 0]) / $stage))}]
+            if {![dict exists $stages $pin] || [dict get $stages $pin] < $need} {
+                dict set stages $pin $need
+            }
+        }
+    }
+    set chained 0
+    dict for {pin count} $stages {
+        set count [expr {min($count, 8)}]
+        set setup [get_property [named_pin $pin] slack_max]
+        set added [expr {$count * [dict get $shift_stage slow] * 1.1}]
+        if {$setup != "INF" && $setup - $added < $setup_margin + 50.0} {
+            puts "eco: $pin left: $count stages would leave [format %.1f [expr {$setup - $added}]] ps of func setup"
+            continue
+        }
+        set iterm [sta::sta_to_db_pin [named_pin $pin]]
+        lassign [centre [list $iterm]] x y
+        for {set i 0} {$i < $count} {incr i} {
+            set name [eco_name hold]
+            insert_buffer -buffer_cell $hold_cell -load_pins [named_pin $pin] -location [list $x $y] \
+                -buffer_name $name -net_name ${name}_net
+        }
+        puts "eco: $count x $hold_cell ahead of $pin"
+        incr chained
+    }
+    progress "delay chains ahead of $chained flop inputs for shift-mode hold"
+}
+
+# Repair setup, then hold without breaking the setup margin
+set passes [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "setup hold"}]
+if {"setup" in $passes} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+    progress "repaired setup"
+}
+if {"hold" in $passes} {
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+    progress "repaired hold"
+}
 
 # Legalize the new and resized cells around the others
 set locked {}
@@ -278,8 +545,17 @@ dict for {name entry} $cells {
     }
 }
 
-# Destroy the wires of every net whose pins changed or moved
+# Destroy the wires of every net whose pins changed or moved, or with ECO_REROUTE=all of every signal net but the
+# unchanged clock and don't-touch nets
+# Routed in place, the new cells' pins meet the wires that already cross their sites, and the router leaves routed
+# nets alone for its first three passes: the func ECO round on the closure layout still had 652 markers after two
+# passes of 19 minutes each. Routed again from the stored guides, the layout converges as the flow's own route did.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
+if {$reroute ni {changed all}} {
+    utl::error FLW 972 "ECO_REROUTE $reroute is neither changed nor all"
+}
 set rerouted {}
+set kept_wires 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
@@ -291,6 +567,13 @@ foreach net [$block getNets] {
             set touched 1
         }
     }
+    if {!$touched && $reroute == "all" && [dict size $changed_cells] > 0} {
+        if {[$net getSigType] == "CLOCK" || [dict exists $kept_nets $name]} {
+            incr kept_wires
+        } else {
+            set touched 1
+        }
+    }
     if {$touched} {
         if {[$net getWire] != "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -298,7 +581,14 @@ foreach net [$block getNets] {
         lappend rerouted $name
     }
 }
-puts "eco: rerouting [llength $rerouted] nets: $rerouted"
+if {[dict size $changed_cells] == 0 && $reroute == "all"} {
+    puts "eco: no cell changed, so no wire is destroyed"
+}
+if {$reroute == "all"} {
+    puts "eco: rerouting [llength $rerouted] nets, keeping the wires of $kept_wires unchanged clock and don't-touch nets"
+} else {
+    puts "eco: rerouting [llength $rerouted] nets: $rerouted"
+}
 
 # Route the changed nets globally
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
@@ -318,18 +608,22 @@ append route_args " -verbose 1"
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     set route_args $::env(DETAILED_ROUTE_ARGS)
 }
-set route_args [concat -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt $route_args]
-detailed_route {*}$route_args
-progress "routed in detail"
-
-# Repair antennas and route again
-set antenna_rounds 0
-while {[check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
+if {[llength $rerouted] > 0} {
+    set route_args [concat -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt $route_args]
     detailed_route {*}$route_args
-    incr antenna_rounds
+    progress "routed in detail"
+
+    # Repair antennas and route again
+    set antenna_rounds 0
+    while {[check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr antenna_rounds
+    }
+    progress "[check_antennas] nets over the antenna rules after $antenna_rounds repair rounds"
+} else {
+    progress "nothing to route"
 }
-progress "[check_antennas] nets over the antenna rules after $antenna_rounds repair rounds"
 
 # Stop on routing markers
 set markers [[$block findMarkerCategory DRC] getMarkerCount]
@@ -365,13 +659,15 @@ puts "eco: [llength $kept_cells] don't-touch cells unchanged, [llength $rewired]
     don't-touch nets with new wiring: $rewired"
 
 # Write the result
-set output $::env(RESULTS_DIR)/6_1_fill.odb
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$::env(RESULTS_DIR)/6_1_fill.odb"}]
 set before [clock seconds]
 write_db $output
 if {![file isfile $output] || [file mtime $output] < $before} {
     utl::error FLW 965 "could not write $output"
 }
-file copy -force $sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+if {[file normalize $sdc] != [file normalize "[file rootname $output].sdc"]} {
+    file copy -force $sdc "[file rootname $output].sdc"
+}
 progress "wrote $output"
 
 # Judge the result

@@ -4,12 +4,12 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Keep to about 14 threads and 6 GB: placement takes 8 threads and the function sign-off 6, then the floorplan runs
-# 4, the SLVT share 4 and the early sign-off 4. The early sign-off needs about 0.6 GB a job and a floorplan run
-# 1.9 GB, so the two floorplan runs go one after the other.
+# Keep to about 15 threads and 8 GB: placement takes 8 threads and the function sign-off 6, then the two floorplan
+# checks 2 each, the SLVT share 4 and the early sign-off 4, side by side. The early sign-off needs about 0.6 GB a job
+# and a floorplan check 1.9 GB.
 threads=${NUM_CORES:-8}
 function_jobs=6
-check_threads=4
+check_threads=2
 early_jobs=4
 logs=build/ci
 passed=0
@@ -110,8 +110,11 @@ while [ ${#running[@]} -gt 0 ]; do
         # A step on the placed database that cannot run fails
         place)
             if [ "${status}" -eq 0 ]; then
-                start floorplan-check make check-floorplan NUM_CORES="${check_threads}"
-                start vt-share make vt-share NUM_CORES="${check_threads}"
+                # Both floorplan checks read the flow's variables, so these are written once, before either starts
+                make vars > "${logs}/vars.log" 2>&1
+                start floorplan-check make check-floorplan NUM_CORES="${check_threads}" FLOW_VARS_STEP=true
+                start floorplan-check-bad make check-floorplan-bad NUM_CORES="${check_threads}" FLOW_VARS_STEP=true
+                start vt-share make vt-share NUM_CORES="${early_jobs}"
                 start signoff-early signoff_step "${early_jobs}" build/ci/signoff-early \
                     --early build/flow/results/asap7/malatya_bist/base/3_place.odb
             else
@@ -119,10 +122,6 @@ while [ ${#running[@]} -gt 0 ]; do
                     record "${skipped}" FAIL "not run, since placement failed"
                 done
             fi
-            ;;
-
-        floorplan-check)
-            start floorplan-check-bad make check-floorplan-bad NUM_CORES="${check_threads}"
             ;;
     esac
 done
