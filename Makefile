@@ -202,6 +202,10 @@ final: route
 ECO_ROUND1 ?= ECO_REPAIR=hold ECO_REROUTE=all
 ECO_ROUND2 ?= ECO_REPAIR=none ECO_REROUTE=all
 
+# The rounds run at a thread count of their own, since the detailed router's result follows it
+ECO_CORES ?= 12
+ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_CORES) -exit
+
 ECO_VARIANT = eco
 ECO_ORFS = $(STAGE_ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_OBJECTS = $(FLOW_WORK)/objects/asap7/malatya_bist/$(ECO_VARIANT)
@@ -210,9 +214,9 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/malatya_bist/$(ECO_VARIANT)
 eco: final
 	$(ECO_ORFS) vars
 	FLOW_VARS=$(ECO_OBJECTS)/vars.tcl DATABASE=$(FLOW_RESULTS)/6_1_fill.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_eco1.odb \
-		$(ECO_ROUND1) $(OPENROAD) flow/eco.tcl
+		$(ECO_ROUND1) $(ECO_OPENROAD) flow/eco.tcl
 	FLOW_VARS=$(ECO_OBJECTS)/vars.tcl DATABASE=$(ECO_RESULTS)/6_1_eco1.odb ECO_JUDGE_INPUT=0 \
-		$(ECO_ROUND2) $(OPENROAD) flow/eco.tcl
+		$(ECO_ROUND2) $(ECO_OPENROAD) flow/eco.tcl
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	SPEF=$(ECO_RESULTS)/6_final.spef $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) \

@@ -466,6 +466,10 @@ Clocking
   later than the gated ones on average are taken out again, because the ungated registers hold the port registers.
 - The SRAM clock pins hang on branches of their own that join the register tree at the level nearest the
   registers' median arrival. Their load comes from the typical-only models, so their figures are estimates.
+- Once routed, a level-one net that reaches the north edge runs over 200 um on M4 to M6, and its wire delay puts
+  the port registers' leaves 50 ps or more after the mean. The ECO on the routed layout drives each leaf whose
+  latest register lies more than 40 ps after the mean from one level up, by a copy of its parent buffer placed
+  among those leaves (run record "ECO on the closure layout").
 
 The trunk is not held to M6 and M7. Global routing takes one layer range for every clock net, M4 to M7, and the
 leaves need the lower layers.

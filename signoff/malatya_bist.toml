@@ -4,9 +4,9 @@
 include = ["signoff/malatya_bist.limits.toml", "signoff/malatya_bist.sources.toml"]
 design = "design.json"
 
-# The layout of the flow variant named here: base, or eco after the ECO stage (-D variant=eco)
+# The layout of the flow variant named here: eco, the ECO stage's result and the final layout, or base (-D variant=base)
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/malatya_bist/base/1_2_yosys.v"
