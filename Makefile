@@ -196,7 +196,8 @@ final: route
 # hclk domain), so the second round measures shift mode again on that result and chains what now misses. Its
 # 6_1_fill.odb goes to the flow's final report and GDS steps, which write the variant's 6_final.odb and 6_final.gds.
 # SLOW_SPEF and FAST_SPEF on the command line give the first round's parasitics (else they are extracted), and
-# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN the margins in ps (else the flow's).
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN the margins in ps (else the flow's). Only the second round judges its result
+# in both modes at SS and FF; sign-off judges the layout after it.
 .PHONY: eco
 
 ECO_ROUND1 ?= ECO_REPAIR=hold ECO_REROUTE=all
@@ -214,7 +215,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/malatya_bist/$(ECO_VARIANT)
 eco: final
 	$(ECO_ORFS) vars
 	FLOW_VARS=$(ECO_OBJECTS)/vars.tcl DATABASE=$(FLOW_RESULTS)/6_1_fill.odb ECO_OUTPUT=$(ECO_RESULTS)/6_1_eco1.odb \
-		$(ECO_ROUND1) $(ECO_OPENROAD) flow/eco.tcl
+		ECO_JUDGE_INPUT=0 ECO_JUDGE_OUTPUT=0 $(ECO_ROUND1) $(ECO_OPENROAD) flow/eco.tcl
 	FLOW_VARS=$(ECO_OBJECTS)/vars.tcl DATABASE=$(ECO_RESULTS)/6_1_eco1.odb ECO_JUDGE_INPUT=0 \
 		$(ECO_ROUND2) $(ECO_OPENROAD) flow/eco.tcl
 	$(ECO_ORFS) do-6_report do-gds

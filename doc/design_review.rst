@@ -210,9 +210,10 @@ and the grid departed from the first plan.
      - moderate
      - The first synchronizer stages are not scan flops, so their functional crossings are captured and timed while
        shifting. The chains balance the trees' mean arrival at SS, and hold in shift mode is repaired at SS and FF
-       before routing (``flow/shift_hold.tcl``).
+       before routing (``flow/shift_hold.tcl``). The ECO stage times shift mode again on the routed layout and
+       chains every flop input with under 3 ps of hold at SS or FF.
      - sign-off ``slack`` in shift mode at SS, TT and FF
-     - open
+     - closed
    * - R23
      - The bump rows seemed not to fit the outline.
      - Four rows of each rail at 25 um steps read as 175 um against a 153 um core.
@@ -271,5 +272,7 @@ bench run passes under sign-off's bench check. R8 and R9 are closed by the trial
 "Trial synthesis and placement". R10, R11 and R17 to R21 are closed by the closure layout (run records "Closure
 layout" and "Sign-off of the closure layout"): ``core_clk`` has 335.6 ps of insertion delay and 68.4 ps of skew at
 SS with its 14 SRAM pins at 269.2 to 313.0 ps, all 58 lanes lie inside their windows at SS and FF, and the static
-drop is 2.00% on VSS and 2.22% on VDD. R22 stays open: shift mode still misses hold on port inputs by up to 57.8 ps
-at SS on the routed layout.
+drop is 2.00% on VSS and 2.22% on VDD. R22 is closed by the ECO layout (run record "ECO on the closure layout"):
+shift-mode hold holds by +3.8 ps at SS, +9.5 ps at TT and +5.5 ps at FF in the sign-off run that passes, where the
+closure layout had missed by up to 57.8 ps at SS. On the ECO layout ``core_clk`` has 319.6 ps of insertion delay and
+51.8 ps of skew at SS, and the port registers lie at most 31.8 ps from the mean arrival.

@@ -484,10 +484,11 @@ lengths come from the scan shift simulation named under Figures at the pins and 
 Figures at the pins
 -------------------
 
-Every figure below was measured on the closure layout, the base flow variant routed from commit 6fbe3a8 (run record
-"Closure layout"). Sign-off means the whole sign-off run on that layout at commit 0c65078 (run record "Sign-off of
-the closure layout"), with the parasitics that it extracts, 5% OCV and the specification's uncertainty. The
-project's checks named in the Run column ran on the same database with the flow's extracted parasitics. Figures
+Every figure below was measured on the ECO layout, the eco flow variant that the two ECO rounds of commit 761dcf6
+wrote from the closure layout (run record "ECO on the closure layout"). Sign-off means the whole sign-off run on that
+layout at commit 730acfa (same record), with the parasitics that it extracts, 5% OCV and the specification's
+uncertainty. The project's checks named in the Run column ran on the same database with the flow's extracted
+parasitics. Figures
 marked as estimates rest on the typical-only SRAM models (see below).
 
 .. list-table::
@@ -499,43 +500,43 @@ marked as estimates rest on the typical-only SRAM models (see below).
      - Run
    * - ``core_clk`` mean arrival at its registers, the insertion delay to balance against (estimate)
      - 
-     - 273.5 ps at SS, 216.2 ps at TT, 186.6 ps at FF
+     - 273.1 ps at SS, 215.9 ps at TT, 186.3 ps at FF
      - Sign-off, clocks check
-   * - ``core_clk`` earliest and latest register arrival, and skew, at SS (estimate)
+   * - ``core_clk`` earliest and latest sink arrival, and skew, at SS (estimate)
      - latest 350 ps, skew 80 ps
-     - 267.2 and 335.6 ps, skew 68.4 ps; SRAM clock pins 269.2 to 313.0 ps
+     - 267.8 and 319.6 ps, skew 51.8 ps; SRAM clock pins 270.4 to 319.6 ps
      - ``make clock-tree-report``
    * - ``core_clk`` port registers more than 50 ps from the mean arrival (estimate)
      - none
-     - 25 of 81 at SS (worst 53.4 ps, ``u_bridge/staging[25]``), 15 at TT (53.1 ps), 27 at FF (54.4 ps)
+     - none of 81; worst 29.9 ps at SS, 30.5 ps at TT, 31.8 ps at FF (``u_dfe/transmit_word[25]``)
      - Sign-off, clocks check
    * - ``adc_fclk`` mean arrival at its registers
      - 
-     - 149.9 ps at SS, 115.6 ps at TT, 97.5 ps at FF
+     - 150.7 ps at SS, 116.4 ps at TT, 98.2 ps at FF
      - Sign-off, clocks check
    * - ``hclk`` mean arrival at its registers
      - 
-     - 110.3 ps at SS, 84.5 ps at TT, 70.7 ps at FF
+     - 110.9 ps at SS, 85.0 ps at TT, 71.0 ps at FF
      - Sign-off, clocks check
    * - ``scan_clk`` mean arrival at the registers, shift mode
      - 
-     - 573.9 ps at SS, 430.8 ps at TT, 352.1 ps at FF
+     - 570.8 ps at SS, 428.4 ps at TT, 350.3 ps at FF
      - Sign-off, clocks check
    * - DFE inputs, worst slack
      - 0 ps
-     - setup +28.1 ps at SS (``dfe_tx_data[5]``), hold +19.9 ps at FF (``dfe_tx_data[27]``)
+     - setup +9.2 ps at SS (``dfe_tx_data[5]``), hold +38.2 ps at FF (``dfe_tx_data[1]``)
      - Sign-off, timing in functional mode
    * - DFE outputs, worst slack
      - 0 ps
-     - setup +82.3 ps at SS (``dfe_rx_data[10]``), hold +93.8 ps at FF (``dfe_rx_data[15]``)
+     - setup +106.2 ps at SS (``dfe_rx_data[10]``), hold +69.4 ps at FF (``dfe_rx_data[15]``)
      - Sign-off, timing in functional mode
    * - AHB inputs, worst slack
      - 0 ps
-     - setup +1,665.1 ps at SS (``haddr[10]``), hold +23.4 ps at FF (``hready``)
+     - setup +1,577.6 ps at SS (``haddr[10]``), hold +55.7 ps at FF (``hwdata[23]``)
      - Sign-off, timing in functional mode
    * - AHB outputs, worst slack
      - 0 ps
-     - setup +1,872.8 ps at SS (``hrdata[31]``), hold +61.8 ps at FF (``hresp``)
+     - setup +1,874.2 ps at SS (``hrdata[28]``), hold +61.7 ps at FF (``hresp``)
      - Sign-off, timing in functional mode
    * - DAC lanes, data edge against ``dac_fclk`` at the pins
      - ±40 ps, and −32 to +10 ps after uncertainty
@@ -543,20 +544,20 @@ marked as estimates rest on the typical-only SRAM models (see below).
      - ``make converter-lanes``
    * - DAC lanes, worst slack
      - 0 ps
-     - setup +1.3 ps at SS, hold +2.4 ps at SS, +12.3 ps at TT, +17.9 ps at FF
+     - setup +1.3 ps at SS, hold +2.4 ps at SS, +12.4 ps at TT, +17.9 ps at FF
      - Sign-off, timing in functional mode
    * - ADC lanes, data delay less the capture flop's ``adc_fclk`` insertion
      - ±40 ps
-     - SS −31.6 to +17.2 ps, FF −21.1 to +8.4 ps
+     - SS −31.5 to +17.4 ps, FF −20.9 to +8.5 ps
      - ``make converter-lanes``
    * - Scan inputs in functional mode, worst hold slack
      - 0 ps
-     - +19.7 ps at SS, +3.1 ps at FF over all functional endpoints
+     - +22.2 ps at SS, +5.5 ps at FF over all functional endpoints
      - Sign-off, timing in functional mode
    * - Pins in shift mode, worst hold slack
      - 0 ps
-     - −57.8 ps at SS (``scan_in[14]``, 41 endpoints), −26.7 ps at TT, −20.7 ps at FF (``core_rst_n``); output
-       hold +59.5 ps at FF
+     - +3.8 ps at SS (``scan_in[15]``), +9.5 ps at TT (``adc_rst_n``), +5.5 ps at FF over all shift-mode
+       endpoints; output hold +59.7 ps at FF (``hresp``)
      - Sign-off, timing in shift mode
    * - Mission latency, DFE pins to DAC pins
      - 3 cycles
@@ -575,8 +576,9 @@ marked as estimates rest on the typical-only SRAM models (see below).
      - ``VDD`` 2.22% (15.5 mV) at ``capture_ram[1]``, ``VSS`` 2.00% (14.0 mV) at ``sram_column_clock_2``
      - Sign-off, ir check
 
-The shift-mode hold misses and the ``core_clk`` port skew in this table stand open in ``signoff/pending``, and the
-block is not signed off. A hold miss in shift mode can corrupt a scan load at any shift frequency.
+Every figure in this table is within its limit on the ECO layout, which the sign-off run passes. The release run
+from a clean checkout has not yet been made, so these figures come from a layout built stage by stage over several
+sessions (run record "ECO on the closure layout").
 
 Estimates
 ---------

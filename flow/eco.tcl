@@ -118,7 +118,7 @@ if {$extracted in [dict values $spefs]} {
     extract_spef eco_extract_input $database $extracted
 }
 
-# Judge the input, unless ECO_JUDGE_INPUT is 0
+# Judge the input, unless ECO_JUDGE_INPUT is 0 (each judgement takes four sessions of about a minute)
 set judgement {}
 if {![info exists ::env(ECO_JUDGE_INPUT)] || $::env(ECO_JUDGE_INPUT)} {
     judge before $database $spefs
@@ -670,13 +670,15 @@ if {[file normalize $sdc] != [file normalize "[file rootname $output].sdc"]} {
 }
 progress "wrote $output"
 
-# Judge the result
-set extracted $::env(OBJECTS_DIR)/eco_output.spef
-extract_spef eco_extract_output $output $extracted
-foreach corner $corners {
-    dict set spefs $corner $extracted
+# Judge the result, unless ECO_JUDGE_OUTPUT is 0
+if {![info exists ::env(ECO_JUDGE_OUTPUT)] || $::env(ECO_JUDGE_OUTPUT)} {
+    set extracted $::env(OBJECTS_DIR)/eco_output.spef
+    extract_spef eco_extract_output $output $extracted
+    foreach corner $corners {
+        dict set spefs $corner $extracted
+    }
+    judge after $output $spefs
 }
-judge after $output $spefs
 
 # Summarize
 foreach change [dict values $changed_cells] {

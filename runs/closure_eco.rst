@@ -49,9 +49,9 @@ Round 1 (``ECO_REPAIR=hold ECO_REROUTE=all``):
 - Func hold was repaired at SS and FF with the flow's 10 ps margin: 361 buffers. The repair's own worst figure stayed
   at −166.7 ps on ``dac_data[15]``, the known artefact of two corners loaded together on a forwarded clock; each
   corner alone reads +2.4 ps at SS.
-- Every signal net but the 668 unchanged clock and don't-touch nets lost its wires and was routed again from its
-  stored guide: 0 markers after the same six passes as the flow's route (25,815, 2,757, 1,645, then down to 0), in
-  66 min, 41.4 GB peak.
+- Every signal net but the 663 unchanged clock and don't-touch nets lost its wires and was routed again from its
+  stored guide: 0 markers after seven passes (25,815, 2,757, 1,645, 33, 5, 5, 0), as the flow's own route had
+  converged, in 66 min, 41.4 GB peak.
 
 Round 1 took 77 min 47 s and 42.4 GB at most. On its own extraction, judged one corner at a time:
 
@@ -87,7 +87,8 @@ over the slew threshold, and chained the two flop inputs under 3 ps of shift-mod
 
 Round 2 routed every signal net again in the same way: 0 markers after five passes (25,358, 2,287, 1,263, 15, 0)
 in 60 min, 41.6 GB peak; 69 min 21 s and 42.6 GB for the round. On its own extraction: func setup +1.3 / +2.1 ps
-and hold +2.4 / +5.5 ps at SS / FF; shift-mode hold +14.5 / +5.9 ps (scan_en held at 1, as the flow times it).
+and hold +2.4 / +5.5 ps at SS / FF; shift-mode hold +14.5 / +5.9 ps with the shift-mode constraints as written, under which OpenSTA leaves the
+gated registers untimed.
 The final report and GDS steps of the eco variant then took about 6 min.
 
 Both rounds together added 510 cells: 2 clock buffers, 2 slew buffers, 145 delay-chain buffers ahead of 71 flop
@@ -185,7 +186,8 @@ The project's own checks on the same layout, with the flow's extracted parasitic
   SS, against 350 and 80 ps; SRAM clock pins 270.4 to 319.6 ps. PASS, and the bad input (a 5 ps skew limit) fails.
 - ``make converter-lanes``: ADC lanes −31.5 to +17.4 ps at SS and −20.9 to +8.5 ps at FF; DAC lanes −29.6 to
   +8.7 ps at SS and −14.1 to +7.9 ps at FF, all 29 inside −32 to +10 ps; 0 of 58 lanes off by more than 40 ps.
-  PASS, and the bad input (a lane with two capture flops) fails.
+  PASS, and the bad input (a lane with two capture flops) fails. The tables are ``converter_lanes_eco_slow.txt``
+  and ``converter_lanes_eco_fast.txt`` beside this record, as ``scripts/converter_lanes.tcl`` wrote them.
 - ``make scan-shift``: 16 chains, 10,942 scan flops, every pattern seen at its chain length. PASS, and the netlist
   with one chain link broken fails.
 - ``make vt-share``: 118,823 cells, SLVT 12.96%, utilization 53.54%. PASS, and a 1% SLVT limit fails.

@@ -118,3 +118,33 @@ against the forwarded ``dac_fclk``, read as failing there until the tree and the
      - 0 router markers; drc pass
      - 118,313 logic cells, 16,111 um2
      - Sign-off of the closure layout
+   * - ECO round 1
+     - 761dcf6 (by hand, Makefile command line)
+     - clock leaves, slew split, shift chains, func hold repair, full signal reroute
+     - func +1.3 at SS, +2.1 at FF (extracted, ECO stage's judgement)
+     - 0
+     - func +2.4 at SS, +5.2 at FF; shift −35.7 at SS (one crossing)
+     - 0
+     - 0 router markers
+     - 506 cells added
+     - ECO on the closure layout
+   * - ECO round 2
+     - 761dcf6 (by hand, Makefile command line)
+     - shift chains, full signal reroute
+     - func +1.3 at SS, +2.1 at FF (extracted, ECO stage's judgement)
+     - 0
+     - func +2.4 at SS, +5.5 at FF; shift +14.5 at SS, +5.9 at FF
+     - 0
+     - 0 router markers
+     - 4 cells added; 118,823 logic cells, 53.54%
+     - ECO on the closure layout
+   * - sign-off of the ECO layout
+     - 730acfa
+     - whole sign-off run with --record: SIGNOFF PASS
+     - func +9.2 at SS, DAC lanes +1.3; shift +5,449
+     - 0
+     - func +5.5 at FF; shift +3.8 at SS
+     - 0
+     - 0 router markers; drc pass
+     - 118,823 logic cells, 16,149 um2
+     - ECO on the closure layout

@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${NUM_CORES:-8}
+signoff_jobs=${SIGNOFF_JOBS:-12}
 variant=${VARIANT:-eco}
 results=build/flow/results/asap7/malatya_bist/${variant}
 final_db=${FINAL_DB:-${results}/6_final.odb}
@@ -32,7 +33,7 @@ step() {
 # Run the sign-off command whole and pass only on its PASS verdict
 signoff_whole() {
     local out=build/signoff-full
-    signoff run signoff/malatya_bist.toml -D variant="${variant}" -j "${threads}" --out "${out}" | tee "${out}.log"
+    signoff run signoff/malatya_bist.toml -D variant="${variant}" -j "${signoff_jobs}" --out "${out}" | tee "${out}.log"
     local status=${PIPESTATUS[0]}
     tail -n 1 "${out}.log"
     tail -n 1 "${out}.log" | grep -q "SIGNOFF PASS" && [ "${status}" -eq 0 ]
@@ -44,10 +45,14 @@ if [ "${variant}" = "eco" ]; then
     step eco make eco NUM_CORES="${threads}"
 fi
 
-# Judge the layout
-step signoff signoff_whole
-
-# Run the project's own checks on the final database and the flow's extracted parasitics, each with its bad input
+# Judge the layout, and meanwhile run the project's own checks on the final database and the flow's extracted
+# parasitics, each with its bad input, at two threads each beside sign-off's jobs
+signoff_status=$(mktemp)
+signoff_start=$SECONDS
+echo "=== signoff: signoff_whole, output in build/signoff-full.log"
+( signoff_whole > /dev/null 2>&1; echo $? > "${signoff_status}" ) &
+signoff_pid=$!
+threads=2
 step model make model-check
 step fourstate make fourstate
 step scan-shift make scan-shift SCAN_DB="${final_db}"
@@ -57,6 +62,19 @@ step converter-lanes-bad make converter-lanes-bad LANES_DB="${final_db}" EXTRACT
 step clock-tree make clock-tree-report TIMING_DB="${final_db}" SPEF="${final_spef}" NUM_CORES="${threads}"
 step clock-tree-bad make clock-tree-report-bad TIMING_DB="${final_db}" SPEF="${final_spef}" NUM_CORES="${threads}"
 step vt-share make vt-share VT_DB="${final_db}"
+
+# Count the sign-off run, which passes only on its PASS verdict
+wait "${signoff_pid}"
+tail -n 3 build/signoff-full.log
+if [ "$(cat "${signoff_status}")" = 0 ]; then
+    passed=$((passed + 1))
+    echo "=== signoff: PASS ($((SECONDS - signoff_start)) s)"
+else
+    failed=$((failed + 1))
+    failures+=(signoff)
+    echo "=== signoff: FAIL ($((SECONDS - signoff_start)) s)"
+fi
+rm -f "${signoff_status}"
 
 echo "failed steps: ${failures[*]:-none}"
 echo "${passed} passed, ${failed} failed"
