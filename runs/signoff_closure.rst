@@ -60,3 +60,10 @@ lost 60 to 70 ps between the placement estimate, where they held, and the routed
 ``scan_en`` buffer tree that placement repair built. The ``core_clk`` port skew is set by the 662 ungated registers,
 which hold the port registers and arrive about 25 ps after the gated ones; the gated registers make up nine tenths of
 the mean.
+
+Follow-up
+---------
+
+``make eco-shift`` never ran. The ECO stage was rewritten as two rounds with targeted steps, and the run record "ECO
+on the closure layout" gives the corrected cause of the port skew (one long level-one clock net to the north leaves)
+and the sign-off run that passes on the ECO layout.
