@@ -6,6 +6,11 @@ cd "$(dirname "$0")/.."
 
 threads=${NUM_CORES:-8}
 signoff_jobs=${SIGNOFF_JOBS:-12}
+# SIGNOFF_RELEASE=1 holds the whole run to the release bars (--release)
+release=""
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+    release="--release"
+fi
 variant=${VARIANT:-eco}
 results=build/flow/results/asap7/malatya_bist/${variant}
 final_db=${FINAL_DB:-${results}/6_final.odb}
@@ -33,7 +38,7 @@ step() {
 # Run the sign-off command whole and pass only on its PASS verdict
 signoff_whole() {
     local out=build/signoff-full
-    signoff run signoff/malatya_bist.toml -D variant="${variant}" -j "${signoff_jobs}" --out "${out}" | tee "${out}.log"
+    signoff run signoff/malatya_bist.toml -D variant="${variant}" -j "${signoff_jobs}" --out "${out}" ${release} | tee "${out}.log"
     local status=${PIPESTATUS[0]}
     tail -n 1 "${out}.log"
     tail -n 1 "${out}.log" | grep -q "SIGNOFF PASS" && [ "${status}" -eq 0 ]
