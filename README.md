@@ -9,38 +9,38 @@ ASAP7 at 1.0 GHz, with 14 SRAM macros, as the level `malatya_bist`.
 
 ![Malatya-BIST layout by unit: cells coloured by their top-level instance, the 14 SRAM macros in grey, ports as ticks on their edges](runs/layout_units.png)
 
-The picture shows the closure layout (base variant, commit 6fbe3a8), drawn by `make picture`. Each cell has the
+The picture shows the ECO layout (eco variant, ECO of commit 761dcf6), drawn by `make picture VARIANT=eco`. Each cell has the
 colour of its top-level instance, the SRAM banks are grey, and each port is a tick on its edge: DFE on the north,
 DAC, `core_clk` and ADC on the south, AHB-Lite on the west.
 
-The design is not signed off. The whole sign-off run on the closure layout ends SIGNOFF FAIL with three misses left:
-shift-mode hold on port inputs (−57.8 ps at SS), scan-enable slew 4% over its limit, and `core_clk` port skew of
-53.4 to 54.4 ps against 50 ps ([Sign-off of the closure layout](runs/signoff_closure.rst)). The RTL is frozen (see
-RTL freeze).
+The whole sign-off run on the ECO layout ends SIGNOFF PASS: 28 checks pass, none is pending, and five are not
+applicable ([ECO on the closure layout](runs/closure_eco.rst), commit 730acfa). That layout was built stage by stage
+over several sessions in this checkout. Release 1.0 is not signed off yet: the release run, one `make signoff` from a
+clean checkout followed by `signoff run --release`, has not been made. The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
-Figures come from the closure layout of the run records [Closure layout](runs/closure_route.rst) and
-[Sign-off of the closure layout](runs/signoff_closure.rst), routed from commit 6fbe3a8 and judged at commit
-0c65078, with the parasitics that sign-off or the flow extracts, one corner loaded at a time, 5% OCV and the
-specification's uncertainty. Every path to or from an SRAM rests on its typical-only model, so those figures are
+Figures come from the ECO layout of the run record [ECO on the closure layout](runs/closure_eco.rst): the closure
+layout of [Closure layout](runs/closure_route.rst), routed from commit 6fbe3a8, through the two ECO rounds of commit
+761dcf6, judged by sign-off at commit 730acfa, with the parasitics that sign-off or the flow extracts, one corner
+loaded at a time, 5% OCV and the specification's uncertainty. Every path to or from an SRAM rests on its typical-only model, so those figures are
 estimates.
 
-| Target | Specification | Measured on the closure layout | Run | Status |
+| Target | Specification | Measured on the ECO layout | Run | Status |
 |---|---|---|---|---|
-| Setup | 1.0 GHz core_clk and adc_fclk, 250 MHz hclk, at SS | func +28.1 ps at SS, DAC lanes +1.3 ps; shift +5,536 ps | sign-off | met |
-| Hold, func | at every corner | +19.7 ps at SS, +14.1 at TT, +3.1 at FF; DAC lanes +2.4 ps at SS | sign-off | met |
-| Hold, shift | at every corner | −57.8 ps at SS (41 endpoints), −26.7 at TT, −20.7 at FF, port inputs | sign-off | open |
+| Setup | 1.0 GHz core_clk and adc_fclk, 250 MHz hclk, at SS | func +9.2 ps at SS, DAC lanes +1.3 ps; shift +5,449 ps; TNS 0 | sign-off | met |
+| Hold, func | at every corner | +22.2 ps at SS, +10.9 at TT, +5.5 at FF; DAC lanes +2.4 ps at SS | sign-off | met |
+| Hold, shift | at every corner | +3.8 ps at SS, +9.5 at TT, +5.5 at FF | sign-off | met |
 | DAC lanes | edge within ±40 ps of dac_fclk at the pins | SS −29.6 to +8.7 ps, FF −14.1 to +7.9 ps, all inside −32 to +10 ps | `make converter-lanes` | met |
-| ADC lanes | data delay matches the flop's adc_fclk insertion within ±40 ps | SS −31.6 to +17.2 ps, FF −21.1 to +8.4 ps | `make converter-lanes` | met |
-| core_clk insertion and skew | ≤ 350 ps, ≤ 80 ps at SS | 335.6 ps, 68.4 ps | `make clock-tree-report` | met |
-| core_clk port skew | port registers within 50 ps of the mean at every corner | 53.4 ps at SS, 53.1 at TT, 54.4 at FF | sign-off | open |
-| Slew | 0.32 ns on data pins | scan-enable pins up to 0.3325 ns at FF; the test_mode nets pass | sign-off | open |
-| Cells | about 50,000 placed; size limit 1.5 × 100,000 synthesized | 125,815 synthesized, 118,313 logic cells routed, 16,111 um2 | sign-off, `make vt-share` | see note |
-| Utilization | 53% at the start | 53.46% routed, fill left out | `make vt-share` | met |
+| ADC lanes | data delay matches the flop's adc_fclk insertion within ±40 ps | SS −31.5 to +17.4 ps, FF −20.9 to +8.5 ps | `make converter-lanes` | met |
+| core_clk insertion and skew | ≤ 350 ps, ≤ 80 ps at SS | 319.6 ps, 51.8 ps | `make clock-tree-report` | met |
+| core_clk port skew | port registers within 50 ps of the mean at every corner | 29.9 ps at SS, 30.5 at TT, 31.8 at FF | sign-off | met |
+| Slew | 0.32 ns on data pins | worst 0.3088 ns at SS; clock pins 55.8 ps at TT against 60 ps | sign-off | met |
+| Cells | about 50,000 placed; size limit 1.5 × 100,000 synthesized | 125,815 synthesized, 118,823 logic cells routed, 16,149 um2 | sign-off, `make vt-share` | see note |
+| Utilization | 53% at the start | 53.54% routed, fill left out | `make vt-share` | met |
 | Outline | 1.5:1, long edges north and south | 271.62 × 182.52 um die, 49,576.1 um2 | sign-off goals | frozen |
-| SLVT share | ≤ 28% of cells | 13.01% | `make vt-share` | met |
-| Routing | no overflow, no DRC marker | overflow 0; 0 router markers; antenna 0 | flow, sign-off | met |
+| SLVT share | ≤ 28% of cells | 12.96% | `make vt-share` | met |
+| Routing | no overflow, no DRC marker | overflow 0; 0 router markers in both ECO rounds; 0 opens, 0 shorts | flow, sign-off | met |
 | Static IR drop | ≤ 3% per rail for the chip, 2.5% of it for the block | VSS 2.00%, VDD 2.22% at 143.9 mW | sign-off | met |
 | Dwell | two-bin 4,096-sample step in ≤ 2,112 cycles | at most 2,109 (bench, workload run) | sign-off bench | met |
 | Mission latency | ≤ 3 cycles, DFE pins to DAC pins | 3 (bench, mission run) | sign-off bench | met |
@@ -48,7 +48,7 @@ estimates.
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off | met |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors change no output (see Testbench) | sign-off | met |
 | Scan chains | 16, each in one clock domain | 16 chains shift at their length, 10,942 flops | `make scan-shift` | met |
-| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF FAIL: 23 pass; slack (shift hold) and electrical (slew) fail, clocks open (port skew) | sign-off | open |
+| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF PASS on the ECO layout: 28 pass, none pending | sign-off, commit 730acfa | met on this layout; release run not made |
 
 The cell count is more than twice the planned 50,000, because each of the eight CORDIC pipelines maps to about
 12,700 ASAP7 cells. `N_BINS` stays at 2, since one bin cannot measure two bins in one 2,048-cycle dwell. The choice
@@ -79,14 +79,13 @@ needs and does not ship; only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-check, four-state reset simulation, sign-off's function checks (bench, coverage, mutants) beside the flow through placement, then the floorplan check and its bad-input run, utilization and the SLVT share, and `signoff run --early` on the placed database side by side; 27 min 14 s in a clean clone of commit 00b3906 at 8 threads for placement (9 passed), over the 20 minutes aimed at, since placement alone took 22 min 30 s; 38 min 42 s on a loaded machine |
+| `make ci` | the test command: model self-check, four-state reset simulation, sign-off's function checks (bench, coverage, mutants) beside the flow through placement, then the floorplan check and its bad-input run, utilization and the SLVT share, and `signoff run --early` on the placed database side by side; 31 min 32 s in a clean clone of commit 326d137 with the machine otherwise idle (9 passed), of which 29 min in synthesis and placement at 8 threads; over the 20 minutes aimed at |
 | `tb/run.sh` | builds the testbench with Verilator and runs every run; `--bad`, `--bad-dac` and `--bad-dwell` are its bad-input runs |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage into `build/flow`; each restarts from the stage whose inputs changed |
-| `make eco` | the scripted ECO stage on the routed database, into the `eco` flow variant (`flow/eco.tcl`); it judges both modes at SS and FF and repairs in func mode |
-| `make eco-shift` | a second ECO round on the `eco` variant that repairs with the shift-mode constraints |
+| `make eco` | the scripted ECO stage on the routed database, into the `eco` flow variant: two rounds of `flow/eco.tcl` at 12 threads that drive late clock leaves from one level up, split nets over the slew limit, chain shift-mode hold misses, repair func hold and route every signal net again from its guides; each round judges both modes at SS and FF; about 2 h 30 min with a 42.6 GB peak |
 | `make views VARIANT=eco` | the hand-off views into `build/views`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of both modes, each read back; `views-check` compares the SS Liberty with the layout at the DFE and AHB ports, and `views-check-bad` is its bad-input run |
 | `make picture VARIANT=eco` | the unit picture `runs/layout_units.png` from the final database |
-| `make signoff` | every level from a clean checkout to GDS and the ECO stage, then `signoff run` whole on the `eco` variant and the checks below on its layout (`scripts/signoff.sh`); about four hours on 8 threads, with a 40 GB peak in the ECO stage's routing |
+| `make signoff` | every level from a clean checkout to GDS and the ECO stage, then `signoff run` whole on the `eco` variant and the checks below on its layout (`scripts/signoff.sh`); about five and a half hours, with a 42.6 GB peak in the ECO stage's routing |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make fourstate` | four-state Icarus simulation: no control output is unknown after reset, with its bad input |
 | `make scan-shift SCAN_DB=...` | shifts a pattern through every scan chain of a database's netlist (Icarus) |
@@ -176,17 +175,23 @@ It would matter only for a core reset shorter than 14 cycles.
 
 ## Open work
 
-The sign-off misses stand in `signoff/pending` with their figures:
-
-- Shift-mode hold on port inputs, −57.8 ps at SS. These paths held at the placement estimate after the shift-mode
-  repair before routing and lost 60 to 70 ps in routing. `make eco-shift` repairs on the routed database with the
-  shift constraints and has not run. The ECO stage in func mode was started on this layout and stopped after 50
-  minutes in its second detailed-routing pass, with 652 markers, so that sign-off could run.
-- Scan-enable slew, up to 0.3325 ns against 0.32 ns on leaves of the `scan_en` buffer tree.
-- `core_clk` port skew, 53.4 to 54.4 ps against 50 ps. The ungated registers, which hold the port registers, arrive
-  about 25 ps after the gated ones.
+- Release 1.0: one `make signoff` from a clean checkout of the release commit, then `signoff run --release`. Neither
+  has run. The ECO layout that passes sign-off was built stage by stage in this checkout: the base variant in earlier
+  sessions, the two ECO rounds by hand with the Makefile's command lines (run record "ECO on the closure layout").
+- The ECO stage routes every signal net twice in full, about an hour each. An ECO that reroutes only the changed
+  nets left 652 markers after two 19-minute passes on this layout, since the router leaves routed nets alone for its
+  first three passes; the second round exists because moving clock leaves changes shift-mode crossings that func
+  mode does not time.
+- Func setup at SS is +9.2 ps on `dfe_tx_data[5]`, down from +28.1 ps, since the ECO brought the DFE port registers'
+  clock 20 ps earlier while their input budget counts from the mean arrival. Shift-mode hold at SS is +3.8 ps.
 - The clock trunk is routed where the router puts it, at double spacing; global routing takes one layer range for
-  every clock net, so the plan's M6 and M7 trunk is not held.
-- The tree stage still adds 2,847 hold buffers after the tree, more than the 2,560 of the first whole run.
-- `make signoff` has not been run whole from a clean checkout, and CI takes 27 min 14 s in a clean clone, over the 20 minutes aimed at.
+  every clock net, so the plan's M6 and M7 trunk is not held. The level-one nets to the north leaves stayed long and
+  resistive (52 ps of wire delay at SS before the ECO), which the ECO works around rather than removes.
+- The tree stage still adds 2,847 hold buffers after the tree, more than the 2,560 of the first whole run, and the
+  ECO adds 361 more.
+- CI takes 31 min 32 s in a clean clone (commit 326d137), not the 20 minutes aimed at. Synthesis and placement
+  alone took 29 min in that run (synthesis 7 min 56 s, global placement 11 min 20 s), against 22 min 30 s for the
+  same steps in the clean-clone run of commit 00b3906, which took 27 min 14 s in all; the machine ran slower today
+  with nothing else on it. The checks after placement now run side by side in 2 min 30 s instead of one after
+  another in 4 min 50 s. Every check stays in.
 - The logic behind mutants 13 and 99 serves no function (see Testbench); removing it would change the frozen RTL.
