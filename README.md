@@ -13,8 +13,8 @@ The picture shows the ECO layout (eco variant, ECO of commit 761dcf6), drawn by 
 colour of its top-level instance, the SRAM banks are grey, and each port is a tick on its edge: DFE on the north,
 DAC, `core_clk` and ADC on the south, AHB-Lite on the west.
 
-The whole sign-off run on the ECO layout ends SIGNOFF PASS: 28 checks pass, none is pending, and five are not
-applicable ([ECO on the closure layout](runs/closure_eco.rst), commit 730acfa). That layout was built stage by stage
+The whole sign-off run on the ECO layout ends SIGNOFF PASS: 28 checks pass, none is pending, and six are not
+applicable, the record among them since that run wrote `runs/signoff.csv` ([ECO on the closure layout](runs/closure_eco.rst), commit 730acfa). That layout was built stage by stage
 over several sessions in this checkout. Release 1.0 is not signed off yet: the release run, one `make signoff` from a
 clean checkout followed by `signoff run --release`, has not been made. The RTL is frozen (see RTL freeze).
 
