@@ -134,3 +134,13 @@ What was not checked
 - The step depends on the flow calling ``write_guides`` once, just before it writes the database. A later version
   of the flow scripts that drops or moves that call would write the catalogue again, so the stage log should show
   the ``Pin-access catalogue dropped`` line.
+
+A clean clone through placement
+-------------------------------
+
+The CI run in a clean clone of commit 326d137 (8 threads for the flow) rebuilt synthesis, the floorplan and
+placement from the committed files. Its ``3_place.odb`` has the same MD5 sum as the base variant's in the working
+checkout (``ef59866e``), and the flow's stage logs give the same leading SHA-1 for ``1_synth``
+(``c5fc3175``), ``2_1_floorplan`` (``d3b84a33``), ``3_3_place_gp`` (``b6cc3cf9``) and ``3_5_place_dp``
+(``d52ab7f4``). The synthesized netlist ``1_2_yosys.v`` differs only in the source paths of its ``src``
+attributes, which name the clone's folder. The stages after placement were not rebuilt in a clean clone.
