@@ -192,5 +192,10 @@ The project's own checks on the same layout, with the flow's extracted parasitic
   with one chain link broken fails.
 - ``make vt-share``: 118,823 cells, SLVT 12.96%, utilization 53.54%. PASS, and a 1% SLVT limit fails.
 
+A second round that reroutes only the changed nets (``ECO_REROUTE=changed``) was tried afterwards on round 1's
+database: it chained the same two inputs and rerouted 6 nets, and its router still reported 404 markers after its
+first pass of 13 min 56 s (41.2 GB), plus about 4 min of pin access, so it was stopped. The Makefile keeps the full
+reroute.
+
 Not done on this layout: the clean-checkout ``make signoff`` that rebuilds it from the RTL. The two rounds ran by
 hand with the Makefile's command lines and at its thread count, on the base variant built in earlier sessions.
