@@ -487,7 +487,9 @@ Figures at the pins
 Every figure below was measured on the ECO layout, the eco flow variant that the two ECO rounds of commit 761dcf6
 wrote from the closure layout (run record "ECO on the closure layout"). Sign-off means the whole sign-off run on that
 layout at commit 730acfa (same record), with the parasitics that it extracts, 5% OCV and the specification's
-uncertainty. The project's checks named in the Run column ran on the same database with the flow's extracted
+uncertainty. The release run of release 1.0 (run record "Release 1.0") rebuilt this layout from a clean clone of
+commit b656cec: its final database is equal byte for byte to the one measured here, and its ``signoff run
+--release`` ended SIGNOFF PASS. The project's checks named in the Run column ran on the same database with the flow's extracted
 parasitics. Figures
 marked as estimates rest on the typical-only SRAM models (see below).
 
@@ -577,8 +579,7 @@ marked as estimates rest on the typical-only SRAM models (see below).
      - Sign-off, ir check
 
 Every figure in this table is within its limit on the ECO layout, which the sign-off run passes. The release run
-from a clean checkout has not yet been made, so these figures come from a layout built stage by stage over several
-sessions (run record "ECO on the closure layout").
+rebuilt that layout byte for byte from a clean clone of commit b656cec (run record "Release 1.0").
 
 Estimates
 ---------

@@ -148,3 +148,13 @@ against the forwarded ``dac_fclk``, read as failing there until the tree and the
      - 0 router markers; drc pass
      - 118,823 logic cells, 16,149 um2
      - ECO on the closure layout
+   * - release 1.0
+     - b656cec (clean clone, ``make signoff SIGNOFF_RELEASE=1``)
+     - every stage from the RTL, both ECO rounds, whole sign-off run with --release: SIGNOFF PASS
+     - func +9.2 at SS, DAC lanes +1.3; shift +5,449
+     - 0
+     - func +5.5 at FF; shift +3.8 at SS
+     - 0
+     - 0 router markers; drc pass
+     - 118,823 logic cells, 16,149 um2; final database equal to the ECO layout's
+     - Release 1.0

@@ -9,24 +9,27 @@ ASAP7 at 1.0 GHz, with 14 SRAM macros, as the level `malatya_bist`.
 
 ![Malatya-BIST layout by unit: cells coloured by their top-level instance, the 14 SRAM macros in grey, ports as ticks on their edges](runs/layout_units.png)
 
-The picture shows the ECO layout (eco variant, ECO of commit 761dcf6), drawn by `make picture VARIANT=eco`. Each cell has the
+The picture shows the ECO layout (eco variant, ECO of commit 761dcf6), drawn by `make picture VARIANT=eco`; the release run rebuilt that database byte for byte. Each cell has the
 colour of its top-level instance, the SRAM banks are grey, and each port is a tick on its edge: DFE on the north,
 DAC, `core_clk` and ADC on the south, AHB-Lite on the west.
 
-The whole sign-off run on the ECO layout ends SIGNOFF PASS: 28 checks pass, none is pending, and six are not
-applicable, the record among them since that run wrote `runs/signoff.csv` ([ECO on the closure layout](runs/closure_eco.rst), commit 730acfa). That layout was built stage by stage
-over several sessions in this checkout. Release 1.0 is not signed off yet: the release run, one `make signoff` from a
-clean checkout followed by `signoff run --release`, has not been made. The RTL is frozen (see RTL freeze).
+Release 1.0 is commit b656cec. From a clean clone of it, one `make signoff SIGNOFF_RELEASE=1` rebuilt the layout
+from the RTL through the ECO stage and ran the sign-off command whole with `--release`: `SIGNOFF PASS malatya_bist: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`
+([Release 1.0](runs/release.rst)). The clone rebuilt the signed-off ECO layout of
+[ECO on the closure layout](runs/closure_eco.rst) byte for byte: its final database has the same MD5 sum (`6fe5d6fa`) as the one signed off there and
+the one that the hand-off views were written from. In the clone the lock check had no locked copy to compare
+with and was not applicable; `signoff lock` in this checkout, with the same `signoff/` files, gives LOCK PASS. The
+RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
-Figures come from the ECO layout of the run record [ECO on the closure layout](runs/closure_eco.rst): the closure
-layout of [Closure layout](runs/closure_route.rst), routed from commit 6fbe3a8, through the two ECO rounds of commit
-761dcf6, judged by sign-off at commit 730acfa, with the parasitics that sign-off or the flow extracts, one corner
-loaded at a time, 5% OCV and the specification's uncertainty. Every path to or from an SRAM rests on its typical-only model, so those figures are
-estimates.
+Figures come from the release run of [Release 1.0](runs/release.rst): the layout that a clean clone of commit
+b656cec built with `make signoff`, the two ECO rounds included, judged by its whole `signoff run --release`
+("sign-off" below) and by the project's own checks that `make signoff` runs beside it on the same database, with the
+parasitics that sign-off or the flow extracts, one corner loaded at a time, 5% OCV and the specification's
+uncertainty. Every path to or from an SRAM rests on its typical-only model, so those figures are estimates.
 
-| Target | Specification | Measured on the ECO layout | Run | Status |
+| Target | Specification | Measured on the release layout | Run | Status |
 |---|---|---|---|---|
 | Setup | 1.0 GHz core_clk and adc_fclk, 250 MHz hclk, at SS | func +9.2 ps at SS, DAC lanes +1.3 ps; shift +5,449 ps; TNS 0 | sign-off | met |
 | Hold, func | at every corner | +22.2 ps at SS, +10.9 at TT, +5.5 at FF; DAC lanes +2.4 ps at SS | sign-off | met |
@@ -48,7 +51,7 @@ estimates.
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off | met |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors change no output (see Testbench) | sign-off | met |
 | Scan chains | 16, each in one clock domain | 16 chains shift at their length, 10,942 flops | `make scan-shift` | met |
-| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF PASS on the ECO layout: 28 pass, none pending | sign-off, commit 730acfa | met on this layout; release run not made |
+| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF PASS with `--release`: 28 pass, none pending; lock not applicable in the clone, LOCK PASS in the checkout | release run, commit b656cec | met |
 
 The cell count is more than twice the planned 50,000, because each of the eight CORDIC pipelines maps to about
 12,700 ASAP7 cells. `N_BINS` stays at 2, since one bin cannot measure two bins in one 2,048-cycle dwell. The choice
@@ -82,10 +85,10 @@ needs and does not ship; only its SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: model self-check, four-state reset simulation, sign-off's function checks (bench, coverage, mutants) beside the flow through placement, then the floorplan check and its bad-input run, utilization and the SLVT share, and `signoff run --early` on the placed database side by side; 31 min 32 s in a clean clone of commit 326d137 with the machine otherwise idle (9 passed), of which 29 min in synthesis and placement at 8 threads; over the 20 minutes aimed at |
 | `tb/run.sh` | builds the testbench with Verilator and runs every run; `--bad`, `--bad-dac` and `--bad-dwell` are its bad-input runs |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage into `build/flow`; each restarts from the stage whose inputs changed |
-| `make eco` | the scripted ECO stage on the routed database, into the `eco` flow variant: two rounds of `flow/eco.tcl` at 12 threads that drive late clock leaves from one level up, split nets over the slew limit, chain shift-mode hold misses, repair func hold and route every signal net again from its guides; each round judges both modes at SS and FF; about 2 h 30 min with a 42.6 GB peak |
+| `make eco` | the scripted ECO stage on the routed database, into the `eco` flow variant: two rounds of `flow/eco.tcl` at 12 threads that drive late clock leaves from one level up, split nets over the slew limit, chain shift-mode hold misses, repair func hold and route every signal net again from its guides; each round judges both modes at SS and FF; 2 h 56 min in the release run, with a 42.6 GB peak |
 | `make views VARIANT=eco` | the hand-off views into `build/views`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of both modes, each read back; `views-check` compares the SS Liberty with the layout at the DFE and AHB ports, and `views-check-bad` is its bad-input run |
 | `make picture VARIANT=eco` | the unit picture `runs/layout_units.png` from the final database |
-| `make signoff` | every level from a clean checkout to GDS and the ECO stage, then `signoff run` whole on the `eco` variant and the checks below on its layout (`scripts/signoff.sh`); about five and a half hours, with a 42.6 GB peak in the ECO stage's routing |
+| `make signoff` | every level from a clean checkout to GDS and the ECO stage, then `signoff run` whole on the `eco` variant and the checks below on its layout (`scripts/signoff.sh`); 5 h 54 min for the release run (`SIGNOFF_RELEASE=1` adds `--release`), with a 42.3 GB peak in the ECO stage's routing |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make fourstate` | four-state Icarus simulation: no control output is unknown after reset, with its bad input |
 | `make scan-shift SCAN_DB=...` | shifts a pattern through every scan chain of a database's netlist (Icarus) |
@@ -95,8 +98,8 @@ needs and does not ship; only its SIGNOFF PASS counts as signed off.
 | `make model-check` | checks the reference model's rotations against exact sine and cosine |
 
 The SDC sets no `set_max_transition -clock_path`, so the project has no clock-slew script of its own; sign-off's
-clocks check judges the clock-pin slew. `make signoff` has not yet been run whole from a clean checkout: its stages
-were run one by one in this checkout, as the run records say.
+clocks check judges the clock-pin slew. `make signoff` was run whole once, from a clean clone of commit b656cec, for
+the release (run record "Release 1.0").
 
 ## Testbench
 
@@ -175,9 +178,6 @@ It would matter only for a core reset shorter than 14 cycles.
 
 ## Open work
 
-- Release 1.0: one `make signoff` from a clean checkout of the release commit, then `signoff run --release`. Neither
-  has run. The ECO layout that passes sign-off was built stage by stage in this checkout: the base variant in earlier
-  sessions, the two ECO rounds by hand with the Makefile's command lines (run record "ECO on the closure layout").
 - The ECO stage routes every signal net twice in full, about an hour each. An ECO that reroutes only the changed
   nets left 652 markers after two 19-minute passes on this layout, since the router leaves routed nets alone for its
   first three passes; the second round exists because moving clock leaves changes shift-mode crossings that func
@@ -189,7 +189,8 @@ It would matter only for a core reset shorter than 14 cycles.
   resistive (52 ps of wire delay at SS before the ECO), which the ECO works around rather than removes.
 - The tree stage still adds 2,847 hold buffers after the tree, more than the 2,560 of the first whole run, and the
   ECO adds 361 more.
-- CI takes 31 min 32 s in a clean clone (commit 326d137), not the 20 minutes aimed at. Synthesis and placement
+- CI takes 31 min 32 s in a clean clone (commit 326d137), and 32 min 30 s in the CI run on a clean checkout of
+  commit b656cec, not the 20 minutes aimed at. Synthesis and placement
   alone took 29 min in that run (synthesis 7 min 56 s, global placement 11 min 20 s), against 22 min 30 s for the
   same steps in the clean-clone run of commit 00b3906, which took 27 min 14 s in all; the machine ran slower today
   with nothing else on it. The checks after placement now run side by side in 2 min 30 s instead of one after
