@@ -55,12 +55,14 @@ puts "Clock trunk layers: M6 to M7"
 
 # Repair margins for this stage, which set what detailed routing starts from
 # The step from the global-route estimate to the extracted layout moved the worst data slew by up to 8% in release
-# 1.0, and each net over the limit cost a post-route repair, so slew is repaired here to 85% of the limit
+# 1.0, and each net over the limit cost a post-route repair. Repaired here to 85% of the limit, the working run of
+# this flow still ended with the scan input of chain 11's first flop at 0.3179 ns extracted at SS (a BUFx2 at the port
+# driving 145 um of M2), a step of at least 17% from this estimate, so slew is repaired here to 75% of the limit
 # (GRT_SLEW_MARGIN, in percent). Hold keeps the flow's margin unless GRT_HOLD_MARGIN (ps) is set: at 25 ps, 6,559
 # endpoints fell short at this estimate, most of them at the 10 ps that the tree stage had repaired them to, and
 # repair would have added thousands of buffers for the few hundred that the extracted layout takes below 10 ps; the
 # post-route ECO repairs those few where the extracted layout shows them.
-set ::env(SLEW_MARGIN) [expr {[info exists ::env(GRT_SLEW_MARGIN)] ? $::env(GRT_SLEW_MARGIN) : 15}]
+set ::env(SLEW_MARGIN) [expr {[info exists ::env(GRT_SLEW_MARGIN)] ? $::env(GRT_SLEW_MARGIN) : 25}]
 if {[info exists ::env(GRT_HOLD_MARGIN)]} {
     set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_MARGIN)
 }

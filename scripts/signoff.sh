@@ -6,10 +6,11 @@ cd "$(dirname "$0")/.."
 
 threads=${NUM_CORES:-8}
 signoff_jobs=${SIGNOFF_JOBS:-12}
-# SIGNOFF_RELEASE=1 holds the whole run to the release bars (--release)
+# SIGNOFF_RELEASE=1 holds the whole run to the release bars (--release) and writes its figures to runs/signoff.csv
+# (--record), which is the record that later runs are compared with
 release=""
 if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-    release="--release"
+    release="--release --record"
 fi
 variant=${VARIANT:-eco}
 results=build/flow/results/asap7/malatya_bist/${variant}
