@@ -93,7 +93,7 @@ TIMING_DB ?= $(FLOW_RESULTS)/4_cts.odb
 cts: place $(FLOW_RESULTS)/4_cts.odb
 
 # The tree stage ends in 4_1_cts.odb; the forwarding path is sized on it into 4_cts.odb, which global routing reads
-$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/config.mk \
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/config.mk \
 		$(SDC) constraints/func.sdc
 	$(ORFS) clean_cts
 	$(STAGE_ORFS) cts

@@ -446,6 +446,12 @@ foreach name [lsort -dictionary -unique $dfe_old_leaves] {
 global_connect
 estimate_parasitics -placement
 
+# Reorder the scan chains by leaf arrival, unless told not to
+if {![info exists ::env(SCAN_REORDER)] || $::env(SCAN_REORDER) != 0} {
+    source $::env(FLOW_DIR)/scan_reorder.tcl
+    estimate_parasitics -placement
+}
+
 # Repair setup and hold with propagated clocks
 repair_timing_helper
 detailed_placement
