@@ -1,5 +1,5 @@
 # Reorder each scan chain by the clock arrival of its leaves
-# Sourced by flow/post_cts.tcl once the tree is built and timed, ahead of timing repair, unless SCAN_REORDER is 0.
+# Sourced by flow/post_cts.tcl once the tree is built and timed, ahead of timing repair, when SCAN_REORDER is 1.
 # The chains were stitched by place before the tree existed, so a link between two leaves inherits their skew, and
 # a link whose capturing flop is clocked later than its launching one needs hold buffers: 1,291 endpoints and 2,646
 # hold buffers at this stage, 1,641 of them on scan links, in the working run of release 1.1's flow. Here each chain
