@@ -1,13 +1,8 @@
-# Reorder each scan chain by the clock arrival of its leaves
-# Sourced by flow/post_cts.tcl once the tree is built and timed, ahead of timing repair, when SCAN_REORDER is 1.
-# The chains were stitched by place before the tree existed, so a link between two leaves inherits their skew, and
-# a link whose capturing flop is clocked later than its launching one needs hold buffers: 1,291 endpoints and 2,646
-# hold buffers at this stage, 1,641 of them on scan links, in the working run of release 1.1's flow. Here each chain
-# keeps its flops and its two ports, and takes its leaves from the latest mean arrival at SS to the earliest, so that
-# a link between two leaves runs from a later clock to an earlier one. Among the leaves within
-# SCAN_REORDER_WINDOW_PS (10 ps) of the latest left, the next is the one with a flop nearest to the chain's end so
-# far, and its flops follow nearest first; a strict order by arrival (a window below 0) lengthened the placed wire by
-# 5.4%, and this one by 0.3%. The chain still ends on no synchronizer's first stage.
+# Scan chain reorder by leaf arrival
+
+# Each chain keeps its flops and ports but runs from its latest leaves to its earliest, so that no link between two
+# leaves captures on a later clock than it launches on. Leaves within SCAN_REORDER_WINDOW_PS of the latest are taken
+# nearest first, since a strict order by arrival lengthened the placed wire by 5.4%.
 
 set block [ord::get_db_block]
 
@@ -55,8 +50,7 @@ proc clock_arrival {inst} {
     return [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
 }
 
-# SCAN_REORDER_WINDOW_PS: leaves whose arrivals lie this close are taken in the order of place; below 0, strictly
-# by arrival
+# Take the window for nearest-first order, in ps; below 0, the order is strictly by arrival
 set ::scan_reorder_window [expr {[info exists ::env(SCAN_REORDER_WINDOW_PS)] ? $::env(SCAN_REORDER_WINDOW_PS) : 10.0}]
 set moved_links 0
 set removed_buffers 0
@@ -65,10 +59,25 @@ for {set index 0} {$index < 16} {incr index} {
     set count [llength $members]
     set removed {}
 
-    # Group the flops by leaf net, in the stitch's order, and take each leaf's mean arrival
+    # Hold the DAC port flops behind the flops they followed
+    # They and their output nets are don't-touch from this stage on, and global routing's slew repair stopped with
+    # RSZ-3006 on a long new link into one.
+    set attached [dict create]
+    set free {}
+    set anchor ""
+    foreach inst $members {
+        if {[regexp {^u_dac/dac_(data|valid)} [$inst getName]]} {
+            dict lappend attached $anchor $inst
+        } else {
+            lappend free $inst
+            set anchor $inst
+        }
+    }
+
+    # Group the other flops by leaf net, in the stitch's order, and take each leaf's mean arrival
     set leaves [dict create]
     set arrivals [dict create]
-    foreach inst $members {
+    foreach inst $free {
         set leaf [[$inst findITerm CLK] getNet]
         set name [$leaf getName]
         dict lappend leaves $name $inst
@@ -128,6 +137,19 @@ for {set index 0} {$index < 16} {incr index} {
             }
         }
     }
+
+    # Put the held flops back behind the flops they followed
+    set ordered [expr {[dict exists $attached ""] ? [dict get $attached ""] : {}}]
+    foreach inst $chain {
+        lappend ordered $inst
+        if {[dict exists $attached $inst]} {
+            lappend ordered {*}[dict get $attached $inst]
+        }
+    }
+    if {[llength $ordered] != $count} {
+        utl::error FLW 998 "chain $index: reordered [llength $ordered] of $count flops"
+    }
+    set chain $ordered
 
     # End the chain on the last flop that is not a synchronizer's first stage
     set end [expr {$count - 1}]

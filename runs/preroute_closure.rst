@@ -136,7 +136,7 @@ Global route
    * - Figure
      - Working run
    * - Overflow
-     - 0, after congestion iterations; 716,101 um of global route
+     - 0, after congestion iterations; 716,792 um of global route
    * - Trunk
      - 168 non-leaf clock nets on M6 and M7; the router took the double-spacing rule off 4 of them to relieve
        congestion
@@ -353,3 +353,96 @@ What this run leaves open: the core_clk port registers' offset rose from 31.8 to
 flops), the worst data slew did not move away from the limit (0.3179 ns on a scan input in bin 0, the same figure
 the second machine's release 1.0 build reached), the hold buffers did not halve, and the DAC output margins stay near
 2 ps. The thread counts were 8 for the base flow and 12 for the ECO; the whole from a clean checkout was not run.
+
+After the working run
+---------------------
+
+Two changes followed the working run, and one was tried and left out of the release flow.
+
+Slew margin at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The working run's worst data slew, 0.3179 ns at SS, is on the scan input of chain 11's first flop
+(``bin[0].u_bin/u_rotate_b/rotation_stage[1].micro_rotation[0].y_pair[34]$_DFF_P_/SI``), driven by the ``BUFx2`` that
+``flow/test_clocks.tcl`` puts at the ``scan_in[11]`` port across 142 um. Global routing laid the net on M2 for 145 um
+(its guides), and sign-off's extraction gives it 6.66 kOhm and 27.6 fF. Slew repair at global route had taken every
+net to 85% of the limit (272 ps), so the step from that estimate to the extracted layout was at least 17% on this net.
+Commit f59c509 repairs to 75% of the limit (``GRT_SLEW_MARGIN`` 25).
+
+Scan chains reordered by leaf arrival (trial, not in release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/scan_reorder.tcl`` reorders each chain in the tree stage, once the tree is timed and before its repair: each
+chain keeps its flops and its ports and takes its leaves from the latest mean arrival at SS to the earliest, so that
+a link between two leaves runs from a later clock to an earlier one. It was run in trial builds in a separate copy of
+the checkout, from the same ``3_place.odb`` (``ef59866e``) at 4 threads, with ``SCAN_REORDER=1``. The working run's
+tree stage, the comparison, was built at 8 threads; the same copy built it again at 4 threads without the reorder and
+gave the same ``4_1_cts.odb`` (``441fb3f7``), so the thread count does not enter the comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Working run (stitch order)
+     - Trial 1: strict order by leaf arrival
+     - Trial 2: nearest leaf within 10 ps of the latest
+     - Trial 3: as 2, DAC port flops held in place
+   * - Links changed
+     - 
+     - 3,865
+     - 9,074
+     - 9,029
+   * - Endpoints under the hold margin before the tree stage's repair
+     - 1,291
+     - 537
+     - 626
+     - 629
+   * - Hold buffers inserted by the tree stage's repair (tool's summary line)
+     - 2,646
+     - 1,197
+     - 1,329
+     - 1,336
+   * - Placed wire after the tree stage (HPWL)
+     - 466,589 um
+     - 491,665 um (+5.4%)
+     - 467,744 um (+0.2%)
+     - 467,491 um (+0.2%)
+   * - Shift-mode hold repair after the tree (tool's summary line)
+     - 
+     - 581
+     - 606
+     - 607
+   * - Hold buffers in ``4_cts.odb`` by cause (``make hold-causes``)
+     - 3,267: scan links 1,641, SRAM inputs 749, ports 458, crossings 374, functional 45
+     - 
+     - 1,935: scan links 124, SRAM inputs 851, ports 499, crossings 409, functional 52
+     - 1,943: scan links 130, SRAM inputs 851, ports 499, crossings 411, functional 52
+   * - Global route
+     - overflow 0, 716,792 um; slew 42 buffers on 20 nets (85% of the limit), func hold 119 buffers, shift-mode hold
+       344 buffers
+     - 
+     - overflow 0, 716,796 um; slew repair stopped with RSZ-3006
+     - overflow 0, 716,570 um; slew 132 buffers on 54 nets (75% of the limit), func hold 21 buffers (22 endpoints),
+       shift-mode hold on 272 endpoints; worst shift-mode hold +10.0 ps after it
+   * - Hold buffers in ``5_1_grt.odb`` by cause (``make hold-causes``)
+     - 3,730: scan links 1,828, SRAM inputs 864, ports 581, crossings 389, functional 68
+     - 
+     - 
+     - 2,239: scan links 167, SRAM inputs 929, ports 634, crossings 427, functional 82
+
+The remaining misses after the tree stage's repair were the same in all four builds: the DAC lanes, which hold repair
+cannot mend with both corners loaded (``dac_valid`` at -124.1 ps, TNS -3,547.5 ps). After the forwarding path was
+sized, ``make forward-lanes``, one corner at a time, gave the DAC lanes' edges at -30.3 to +5.0 ps at SS and -14.5
+to +4.2 ps at FF in trial 1, and within 0.2 ps of those in trial 2. Trial 2 stopped in global
+routing's slew repair with ``RSZ-3006`` ("Failed to insert buffer before loads for net u_mixer/_0210_") after
+``ODB-1211`` ("Load pin 'u_dac/dac_data\[5\]$_DFF_P_/SI' is dont_touch"): the reorder had given a don't-touch DAC
+port flop a new, longer scan link. Trial 3 keeps each run of DAC port flops behind the flop that it followed in the
+stitch. Trial 3 went through global routing without a stop, and its global-route database holds 2,239 hold buffers against
+the working run's 3,730 (40% fewer); its scan links take 167 instead of 1,828. The SRAM-input, port and crossing
+classes grew by 102, 41 and 37 buffers in trial 3's ``4_cts.odb``; they were not traced further. Trial 3 was not
+routed in detail: the release run's detailed route needed the memory.
+
+A release run from commit f59c509 was stopped in global routing when trial 2's tree stage came out, and started
+again from commit f7290ff with the reorder on. That run was in its tree stage when trial 2 stopped; it was stopped
+and started again from commit 38d7519, which keeps the reorder off (``SCAN_REORDER`` unset). Release 1.1
+therefore has the stitch order, and the reorder waits for a run through detailed routing and sign-off.
