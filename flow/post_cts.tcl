@@ -447,8 +447,7 @@ global_connect
 estimate_parasitics -placement
 
 # Reorder the scan chains by leaf arrival, if asked (SCAN_REORDER=1)
-# Off in the release flow: in a trial build it halved this stage's hold buffers, but global routing's slew repair then
-# stopped with RSZ-3006 on a reordered link into a don't-touch DAC port flop's scan input.
+# It is off until a build with it has been routed in detail and signed off.
 if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER) == 1} {
     source $::env(FLOW_DIR)/scan_reorder.tcl
     estimate_parasitics -placement
