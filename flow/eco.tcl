@@ -782,71 +782,9 @@ append route_args " -verbose 1"
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     set route_args $::env(DETAILED_ROUTE_ARGS)
 }
-# Route in detail, and free the nets around any pin that the router finds no access to
-# The router can stop with DRT-1231 on a pin of an untouched cell beside the freed wires. The wires of every net near
-# that cell are destroyed and the route is run again, up to ECO_ACCESS_RETRIES times; after that every signal net but
-# the clock and don't-touch nets is routed again, as with ECO_REROUTE=all.
-proc route_in_detail {route_args label} {
-    global block database near_margin rerouted kept_nets
-    set retries [expr {[info exists ::env(ECO_ACCESS_RETRIES)] ? $::env(ECO_ACCESS_RETRIES) : 2}]
-    set attempt 0
-    while {1} {
-        set log $::env(OBJECTS_DIR)/eco_route_${label}_$attempt.log
-        if {![catch {tee -file $log [concat detailed_route $route_args]} message]} {
-            return
-        }
-        if {![string match "*DRT-1231*" $message]} {
-            error $message
-        }
-        set file [open $log]
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-        close $file
-        incr attempt
-        set boxes {}
-        foreach {line pin} $pins {
-            set inst [$block findInst [file dirname $pin]]
-            if {$inst == "NULL"} {
-                error "DRT-1231 on $pin, whose cell is not in the database"
-            }
-            set box [$inst getBBox]
-            set margin [expr {2 * $near_margin}]
-            lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-        }
-        set freed 0
-        if {$attempt <= $retries && [llength $boxes] > 0} {
-            set access_db $::env(OBJECTS_DIR)/eco_access_$attempt.odb
-            write_db $access_db
-            foreach net [nets_near eco_access_$attempt $access_db $boxes 1] {
-                if {[$net getWire] != "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    lappend rerouted [$net getName]
-                    incr freed
-                }
-            }
-            progress "DRT-1231 on [llength $boxes] pins ([join [lmap {line pin} $pins {set pin}] {, }]), freed the wires of\
-                $freed nets around them"
-        } elseif {$attempt == $retries + 1} {
-            foreach net [$block getNets] {
-                if {[$net isSpecial] || [$net getSigType] == "CLOCK" || [dict exists $kept_nets [$net getName]]} {
-                    continue
-                }
-                if {[$net getWire] != "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                    lappend rerouted [$net getName]
-                    incr freed
-                }
-            }
-            progress "DRT-1231 again, freed the wires of $freed more nets: every signal net but the clock and don't-touch nets"
-        } else {
-            error "DRT-1231 after every signal net was freed: $message"
-        }
-    }
-}
-
 if {[llength $rerouted] > 0} {
     set route_args [concat -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt $route_args]
-    route_in_detail $route_args first
+    detailed_route {*}$route_args
     progress "routed in detail"
 
     # Free the nets around the markers left and route again
@@ -872,7 +810,7 @@ if {[llength $rerouted] > 0} {
             }
         }
         progress "retry $retry: [$category getMarkerCount] markers, freed the wires of $freed nets around them"
-        route_in_detail $route_args retry_$retry
+        detailed_route {*}$route_args
         progress "retry $retry: routed in detail"
     }
 
@@ -880,7 +818,7 @@ if {[llength $rerouted] > 0} {
     set antenna_rounds 0
     while {[check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
         repair_antennas
-        route_in_detail $route_args antenna_$antenna_rounds
+        detailed_route {*}$route_args
         incr antenna_rounds
     }
     progress "[check_antennas] nets over the antenna rules after $antenna_rounds repair rounds"
