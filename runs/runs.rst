@@ -168,3 +168,23 @@ against the forwarded ``dac_fclk``, read as failing there until the tree and the
      - 0 router violations after 7 passes, 59 min 29 s
      - 3,730 hold buffers before detailed routing
      - Closure before detailed routing
+   * - scan reorder, trial 3 (separate copy, ``SCAN_REORDER=1``, 4 threads)
+     - e02bcaf
+     - global route
+     - not judged
+     - 
+     - shift-mode +10.0 after the global-route repair (flow's estimate)
+     - 0
+     - not routed
+     - 2,239 hold buffers at global route (3,730 in the working run)
+     - Closure before detailed routing, section After the working run
+   * - release 1.1 run, clean clone
+     - 38d7519, then b201c8d for the ECO
+     - base layout routed in detail; the ECO stopped with DRT-1231, then ended at 662 markers; no sign-off
+     - func +1.8 at SS, +2.4 at FF (extracted, before the ECO, DAC lanes in)
+     - 0
+     - func +2.0 at SS, -0.1 at FF; shift +5.8 at SS, -4.9 at FF (before the ECO)
+     - 0
+     - base 0 router violations after 7 passes, 50 min 21 s; ECO not finished
+     - base variant equal to the working run's through ``4_cts.odb``
+     - Release 1.1 run

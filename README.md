@@ -33,9 +33,12 @@ Release 1.1 is in progress on main: the repairs that the release 1.0 ECO made af
 routing, at their causes, so that one detailed route gives the layout and the post-route ECO routes only what it
 changes ([Closure before detailed routing](runs/preroute_closure.rst)). One run of that flow in this checkout, with one
 detailed route (59 min) and a one-round ECO that routed 2,785 nets again (43 min), ended in `SIGNOFF PASS` (28
-passed, without `--release`), with func setup at SS +62.7 ps and shift hold at SS +17.7 ps. It is not a release run:
-its tree stage and global route predate the last changes to them, and the whole was not run from a clean checkout.
-No figure in the table below comes from it.
+passed, without `--release`), with func setup at SS +62.7 ps and shift hold at SS +17.7 ps. A release run from a
+clean clone of commit 38d7519 rebuilt that run's placement and tree byte for byte in another folder and routed its
+base layout in one detailed route (50 min, 0 violations), but its ECO stopped with DRT-1231 on a pin beside a changed
+cell, and a second invocation with the router restarted in the same session ended at 662 markers
+([Release 1.1 run](runs/release_1_1.rst)). Release 1.1 is not made, and no figure in the table below comes from the
+1.1 flow.
 
 ## Targets and results
 
@@ -196,21 +199,28 @@ It would matter only for a core reset shorter than 14 cycles.
 
 ## Open work
 
-- Release 1.1 has had no release run. Its flow (commits 251eaaf to the latest on main) was run once, in this
-  checkout, through detailed routing, the one-round ECO and sign-off (SIGNOFF PASS without `--release`; [Closure
-  before detailed routing](runs/preroute_closure.rst)); `make signoff SIGNOFF_RELEASE=1` from a clean checkout, the
-  hand-off views, `runs/signoff.csv` and the release record are still to come, and every figure in the tables above
-  is release 1.0's. On the working run the core_clk port registers sat up to 43.8 ps from the mean (limit 50; 31.8
-  in release 1.0), and the worst data slew stayed at 0.3179 ns against the 0.32 ns limit.
+- Release 1.1 is not made. Its release run from a clean clone of commit 38d7519 built the base layout, and the
+  one-round ECO then stopped with DRT-1231 in its third routing pass, on the `SE` pin of an untouched flop one
+  cell beyond the freed nets. Restarting the router in the same session left 662 markers, most of them between
+  supply rails and clock wires that nothing had touched, and that change was taken out again. The ECO needs a
+  restart in a new session, or a fall-back to routing every signal net, when the router finds a pin without access
+  ([Release 1.1 run](runs/release_1_1.rst)). The hand-off views, `runs/signoff.csv` and the release record wait for
+  a passing run, and every figure in the tables above is release 1.0's. On the working run the core_clk port
+  registers sat up to 43.8 ps from the mean (limit 50; 31.8 in release 1.0), and the worst data slew was 0.3179 ns
+  against the 0.32 ns limit; global route now repairs slew to 75% of the limit (commit f59c509).
 - The ECO stage now routes in detail only the nets it changed, those whose low-layer wires cross the changed
   cells, and the nets on the cells beside them. On the working run it added 88 cells (23 for shift-mode hold, 65
   for func hold), routed 2,785 of 119,849 nets again in 34 min to 0 markers, and took 43 min in all; with only the
   first two kinds of net, the router stopped in its third pass with DRT-1231 on a pin of an untouched cell beside a
   new one. Release 1.0 routed every signal net twice, about 1 h 25 min a round.
-- Hold buffers are not halved. The tree stage adds 2,646 (release 1.0: 2,847), the shift-mode repair after it 621,
-  and global route 463; the scan links are the largest class (1,641 after the tree), because the chains are stitched
-  by place before the tree and a link between two leaves inherits their skew. A reorder of the chains by leaf after
-  the tree is not done.
+- Hold buffers are not halved in the flow. The tree stage adds 2,646 (release 1.0: 2,847), the shift-mode repair
+  after it 621, and global route 463 in the working run; the scan links are the largest class (1,641 after the
+  tree), because the chains are stitched by place before the tree and a link between two leaves inherits their
+  skew. `flow/scan_reorder.tcl` reorders each chain by leaf arrival in the tree stage (`SCAN_REORDER=1`): in a trial
+  build from the same placement it cut the tree stage's hold buffers from 2,646 to 1,336 for 0.2% more placed wire,
+  and the global-route database held 2,239 hold buffers against 3,730. It is off until a build with it has been
+  routed in detail and signed off ([Closure before detailed routing](runs/preroute_closure.rst), section After the
+  working run).
 - The clock arrivals at the placement estimate and on the global routes differ by about 100 ps at SS now that the
   trunk is on M6 and M7 (mean register arrival 653 ps against 545 ps in shift mode), so the shift clock balance and
   the DFE port leaves, set at the placement estimate, move at global route; an estimate with M6 wire for every clock
