@@ -357,7 +357,7 @@ the second machine's release 1.0 build reached), the hold buffers did not halve,
 After the working run
 ---------------------
 
-Two changes followed the working run, and one was tried and left out of the release flow.
+One change followed the working run, and another was tried in trial builds and left off in the flow.
 
 Slew margin at global route
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -369,8 +369,8 @@ The working run's worst data slew, 0.3179 ns at SS, is on the scan input of chai
 net to 85% of the limit (272 ps), so the step from that estimate to the extracted layout was at least 17% on this net.
 Commit f59c509 repairs to 75% of the limit (``GRT_SLEW_MARGIN`` 25).
 
-Scan chains reordered by leaf arrival (trial, not in release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Scan chains reordered by leaf arrival (trial, off in the flow)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``flow/scan_reorder.tcl`` reorders each chain in the tree stage, once the tree is timed and before its repair: each
 chain keeps its flops and its ports and takes its leaves from the latest mean arrival at SS to the earliest, so that
@@ -444,5 +444,6 @@ routed in detail: the release run's detailed route needed the memory.
 
 A release run from commit f59c509 was stopped in global routing when trial 2's tree stage came out, and started
 again from commit f7290ff with the reorder on. That run was in its tree stage when trial 2 stopped; it was stopped
-and started again from commit 38d7519, which keeps the reorder off (``SCAN_REORDER`` unset). Release 1.1
-therefore has the stitch order, and the reorder waits for a run through detailed routing and sign-off.
+and started again from commit 38d7519, which keeps the reorder off (``SCAN_REORDER`` unset). The release
+run therefore built the stitch order (run record "Release 1.1 run"), and the reorder waits for a run through
+detailed routing and sign-off.
