@@ -104,15 +104,19 @@ clock net that no ECO step had touched (``clknet_0_core_clock_regs``, leaf nets 
 whole block. Those wires were clean after the base route, and the working run's ECO ended with no marker, which
 points at the router's second start in the session that the first start had aborted. The cause was not traced
 further. An in-session restart of the router is therefore not taken as a remedy, and the change was taken back out
-of ``flow/eco.tcl`` on main. The first marker retry freed 12,409 nets around the markers and routed them again; it was still in its first
-pass when the run was stopped for this record.
+of ``flow/eco.tcl`` on main. The first marker retry freed 12,409 nets around the markers and routed them again: 15,691 and 1,531 violations in
+its first two passes, and then DRT-1231 once more in its third, on
+``bin[1].u_bin/u_rotate_b/rotation_stage[2].micro_rotation[0].y_carry_shifted[15]$_DFF_P_/D``, another untouched
+flop beside freed nets. The ECO had freed 146 nets around that one and started the router again, about 1 h 52 min
+into the round, when this record was written, and the run was left to end with the session.
 
 What it leaves
 --------------
 
 - The base layout of the 1.1 flow rebuilds from a clean checkout, and its tree stage and placement are equal to the
   working run's from another folder. The ECO's change-only route is not robust: in the working run it needed the
-  neighbouring cells' nets freed as well, and here a cell one ring further out stopped it.
+  neighbouring cells' nets freed as well, here a cell one ring further out stopped it, and a wider set of freed nets
+  (the marker retry) stopped on another such pin.
 - A DRT-1231 must restart the router in a new session, with the wires around the pin's cell destroyed in the
   database first, or fall back to routing every signal net again. Neither is written yet.
 - Release 1.0 (commit b656cec) remains the signed-off release.
@@ -138,3 +142,6 @@ Run times
    * - ECO round, second invocation, to its first marker retry
      - 1 h 17 min 45 s
      - 41.9 GB (the router's own figure)
+   * - ECO round, second invocation, to the stop
+     - about 1 h 52 min when this record was written, not finished
+     - 
