@@ -266,7 +266,9 @@ final: route
 # FF before and after. It drives late core_clk leaves from one level up, splits nets near the slew limit, puts delay
 # chains ahead of shift-mode hold misses and repairs func hold, each only where the extracted layout shows a need.
 # It then routes in detail only the nets that it changed and those whose low-layer wires cross the changed cells,
-# around the kept wiring, and frees the nets around any marker left for up to two more passes. Its 6_1_fill.odb goes
+# around the kept wiring, and frees the nets around any marker left for up to two more passes. When the router finds
+# a pin without an access point (DRT-1231), scripts/eco_round.sh starts the round again in a new session with the
+# wires around that pin's cell freed too, twice at most, and then routes every signal net again. Its 6_1_fill.odb goes
 # to the flow's final report and GDS steps, which write the variant's 6_final.odb and 6_final.gds. With nothing to
 # change, the round copies the routed layout unchanged.
 # SLOW_SPEF and FAST_SPEF on the command line give the parasitics (else they are extracted), and ECO_SETUP_MARGIN
@@ -287,7 +289,8 @@ ECO_RESULTS = $(FLOW_WORK)/results/asap7/malatya_bist/$(ECO_VARIANT)
 
 eco: final
 	$(ECO_ORFS) vars
-	FLOW_VARS=$(ECO_OBJECTS)/vars.tcl DATABASE=$(FLOW_RESULTS)/6_1_fill.odb $(ECO_ROUND) $(ECO_OPENROAD) flow/eco.tcl
+	FLOW_VARS=$(ECO_OBJECTS)/vars.tcl DATABASE=$(FLOW_RESULTS)/6_1_fill.odb ECO_OBJECTS=$(ECO_OBJECTS) \
+		ECO_OPENROAD="$(ECO_OPENROAD)" $(ECO_ROUND) scripts/eco_round.sh
 	$(ECO_ORFS) do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	SPEF=$(ECO_RESULTS)/6_final.spef $(MAKE) --no-print-directory FLOW_VARIANT=$(ECO_VARIANT) \

@@ -20,6 +20,9 @@
 # then route them in detail around the kept wiring; nets near the markers that a pass leaves are freed and routed
 # again, up to ECO_ROUTE_RETRIES times), "changed" (the nets whose pins changed or moved alone) or "all" (every signal
 # net's wires except unchanged clock and don't-touch nets, routed again in detail from the stored guides).
+# ECO_ACCESS_PINS names a file of pins without an access point: the round frees the wires around each listed pin's
+# cell, and appends to the file and ends with status 3 when the router stops with DRT-1231 (scripts/eco_round.sh
+# then starts it again).
 
 source $::env(FLOW_VARS)
 source $::env(FLOW_HOME)/scripts/util.tcl
@@ -738,12 +741,36 @@ foreach net [$block getNets] {
 # the wires of every net on a cell beside a changed one: with those kept, the router computed pin access again for
 # such a cell and stopped in its third pass with DRT-1231 (a pin without an access point).
 set near_margin [dbu_of [expr {[info exists ::env(ECO_NEAR_UM)] ? $::env(ECO_NEAR_UM) : 1.0}]]
+# Read the pins that an earlier start of this round found without an access point
+# Each such pin's cell, grown by twice the margin, joins the boxes, so that its nets and the wires around it are
+# routed again from the first pass of this start.
+set access_pins {}
+if {[info exists ::env(ECO_ACCESS_PINS)] && [file isfile $::env(ECO_ACCESS_PINS)]} {
+    set file [open $::env(ECO_ACCESS_PINS)]
+    set access_pins [lsort -unique [split [string trim [read $file]] \n]]
+    close $file
+}
 if {$reroute == "near" && [dict size $changed_cells] > 0} {
     set boxes {}
     dict for {name change} $changed_cells {
         set box [[$block findInst $name] getBBox]
         lappend boxes [list [expr {[$box xMin] - $near_margin}] [expr {[$box yMin] - $near_margin}] \
             [expr {[$box xMax] + $near_margin}] [expr {[$box yMax] + $near_margin}]]
+    }
+    foreach pin $access_pins {
+        set inst_name [file dirname $pin]
+        set inst [$block findInst $inst_name]
+        if {$inst == "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
+        if {$inst == "NULL"} {
+            utl::error FLW 974 "pin $pin without an access point in an earlier start names no cell of the database"
+        }
+        set box [$inst getBBox]
+        set margin [expr {2 * $near_margin}]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        puts "eco: freeing the nets around $pin, which an earlier start found without an access point"
     }
     set freed 0
     foreach net [nets_near eco_cells $database $boxes 1] {
@@ -782,9 +809,38 @@ append route_args " -verbose 1"
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     set route_args $::env(DETAILED_ROUTE_ARGS)
 }
+# Route in detail, and stop on a pin without an access point
+# The router can stop with DRT-1231 on a pin of a cell beside the freed wires. Started again in the same session, it
+# left hundreds of spacing markers on wires that nothing had touched, so the pin is written to ECO_ACCESS_PINS and
+# the round ends with status 3: scripts/eco_round.sh then starts it again in a new session, which frees the wires
+# around that pin's cell from the first pass.
+proc route_in_detail {route_args label} {
+    set log $::env(OBJECTS_DIR)/eco_route_$label.log
+    if {![catch {tee -file $log [concat detailed_route $route_args]} message]} {
+        return
+    }
+    set file [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {![string match "*DRT-1231*" $message] || [llength $pins] == 0} {
+        error $message
+    }
+    if {![info exists ::env(ECO_ACCESS_PINS)]} {
+        utl::error FLW 975 "DRT-1231 in the $label route, and ECO_ACCESS_PINS names no file for the pins"
+    }
+    set file [open $::env(ECO_ACCESS_PINS) a]
+    foreach {line pin} $pins {
+        puts $file $pin
+    }
+    close $file
+    progress "DRT-1231 in the $label route on [join [lmap {line pin} $pins {set pin}] {, }], written to\
+        $::env(ECO_ACCESS_PINS); the round ends for a new start"
+    exit 3
+}
+
 if {[llength $rerouted] > 0} {
     set route_args [concat -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt $route_args]
-    detailed_route {*}$route_args
+    route_in_detail $route_args first
     progress "routed in detail"
 
     # Free the nets around the markers left and route again
@@ -810,7 +866,7 @@ if {[llength $rerouted] > 0} {
             }
         }
         progress "retry $retry: [$category getMarkerCount] markers, freed the wires of $freed nets around them"
-        detailed_route {*}$route_args
+        route_in_detail $route_args retry_$retry
         progress "retry $retry: routed in detail"
     }
 
@@ -818,7 +874,7 @@ if {[llength $rerouted] > 0} {
     set antenna_rounds 0
     while {[check_antennas] > 0 && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
         repair_antennas
-        detailed_route {*}$route_args
+        route_in_detail $route_args antenna_$antenna_rounds
         incr antenna_rounds
     }
     progress "[check_antennas] nets over the antenna rules after $antenna_rounds repair rounds"
