@@ -7,7 +7,9 @@
 # with status 3; this script then starts it again in a new session, which frees the wires around every listed pin's
 # cell from the first pass, up to ECO_ACCESS_RETRIES (2) times. After those, the round routes every signal net again
 # from its guides (ECO_REROUTE=all), which is the release 1.0 way and stops no ECO but is slower, and this script
-# says so. Each start's log is kept as eco_start_N.log in the objects folder.
+# says so. ECO_ACCESS_SEED may name a file of pins that an earlier run of the same input found without an access
+# point; the first start then frees the wires around them too. Each start's log is kept as eco_start_N.log in the
+# objects folder.
 
 set -u
 for name in FLOW_VARS DATABASE ECO_OBJECTS ECO_OPENROAD; do
@@ -21,6 +23,14 @@ access=${ECO_OBJECTS}/eco_access_pins.txt
 input_spef=${ECO_OBJECTS}/eco_input.spef
 mkdir -p "${ECO_OBJECTS}"
 rm -f "${access}"
+if [ -n "${ECO_ACCESS_SEED:-}" ]; then
+    if [ ! -s "${ECO_ACCESS_SEED}" ]; then
+        echo "eco_round: FAIL, ECO_ACCESS_SEED names ${ECO_ACCESS_SEED}, which is missing or empty"
+        exit 1
+    fi
+    cp "${ECO_ACCESS_SEED}" "${access}"
+    echo "eco_round: pins without an access point from ${ECO_ACCESS_SEED}: $(tr '\n' ' ' < "${access}")"
+fi
 
 start=0
 extra=()

@@ -104,7 +104,7 @@ needs and does not ship; only its SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: model self-check, four-state reset simulation, sign-off's function checks (bench, coverage, mutants) beside the flow through placement, then the floorplan check and its bad-input run, utilization and the SLVT share, and `signoff run --early` on the placed database side by side; 31 min 32 s in a clean clone of commit 326d137 with the machine otherwise idle (9 passed), of which 29 min in synthesis and placement at 8 threads; over the 20 minutes aimed at |
 | `tb/run.sh` | builds the testbench with Verilator and runs every run; `--bad`, `--bad-dac` and `--bad-dwell` are its bad-input runs |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage into `build/flow`; each restarts from the stage whose inputs changed; `make grt` routes globally with the clock trunk on M6 and M7, repairs slew to 75% of the limit and func hold, then repairs shift-mode hold on the same routes with the shift constraints (`flow/shift_hold.tcl`, 10 ps margin) |
-| `make eco` | the scripted ECO stage on the routed database, into the `eco` flow variant: one round of `flow/eco.tcl` at 12 threads that judges both modes at SS and FF on the extracted layout, then, only where that layout shows a need, drives late clock leaves from one level up, splits nets near the slew limit, chains shift-mode hold misses and repairs func hold, and routes in detail only the nets it changed and those whose low-layer wires cross the changed cells, freeing the nets around any marker left for up to two more passes (`ECO_ROUND='ECO_REPAIR=hold ECO_REROUTE=all'` routes every signal net again, as release 1.0 did in each of its two rounds) |
+| `make eco` | the scripted ECO stage on the routed database, into the `eco` flow variant: one round of `flow/eco.tcl` at 12 threads that judges both modes at SS and FF on the extracted layout, then, only where that layout shows a need, drives late clock leaves from one level up, splits nets near the slew limit, chains shift-mode hold misses and repairs func hold, and routes in detail only the nets it changed and those whose low-layer wires cross the changed cells, freeing the nets around any marker left for up to two more passes; when the router finds a pin without an access point (DRT-1231), `scripts/eco_round.sh` starts the round again in a new session with the wires around that pin's cell freed too, twice at most, and then routes every signal net again (`ECO_ROUND='ECO_REPAIR=hold ECO_REROUTE=all'` does that from the start, as release 1.0 did in each of its two rounds) |
 | `make views VARIANT=eco` | the hand-off views into `build/views`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of both modes, each read back; `views-check` compares the SS Liberty with the layout at the DFE and AHB ports, and `views-check-bad` is its bad-input run |
 | `make picture VARIANT=eco` | the unit picture `runs/layout_units.png` from the final database |
 | `make signoff` | every level from a clean checkout to GDS and the ECO stage, then `signoff run` whole on the `eco` variant and the checks below on its layout (`scripts/signoff.sh`); 5 h 54 min for the release run (`SIGNOFF_RELEASE=1` adds `--release`), with a 42.3 GB peak in the ECO stage's routing |
