@@ -62,6 +62,39 @@ proc run_session {name commands} {
     return [exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $script 2>@ stderr]
 }
 
+# Run openroad sessions side by side, each from a script and into a log kept with the variant's objects, sharing the
+# round's threads, and return a dict of their logs by name
+# sessions is a list of name and commands pairs.
+proc run_sessions {sessions} {
+    set threads [expr {max(1, [ord::thread_count] / ([llength $sessions] / 2))}]
+    set running {}
+    foreach {name commands} $sessions {
+        set script $::env(OBJECTS_DIR)/$name.tcl
+        set file [open $script w]
+        puts $file [join $commands \n]
+        close $file
+        set log $::env(OBJECTS_DIR)/$name.log
+        lappend running $name [open |[list openroad -no_init -no_splash -threads $threads -exit $script >& $log] w]
+    }
+    set outputs [dict create]
+    set failed {}
+    foreach {name channel} $running {
+        if {[catch {close $channel} message]} {
+            lappend failed $name
+        }
+        set file [open $::env(OBJECTS_DIR)/$name.log]
+        dict set outputs $name [read $file]
+        close $file
+    }
+    foreach name $failed {
+        puts [dict get $outputs $name]
+    }
+    if {[llength $failed] > 0} {
+        utl::error FLW 976 "openroad sessions [join $failed {, }] failed"
+    }
+    return $outputs
+}
+
 # Extract a database's parasitics into a SPEF file
 # Extraction re-encodes the wires that it reads and drops their patches, so it never runs on the wires that this
 # session routes and writes.
@@ -78,9 +111,10 @@ proc extract_spef {name database spef} {
     progress "extracted [file tail $database] into $spef"
 }
 
-# Report a database's worst setup and hold slack, one corner loaded in each session
+# Report a database's worst setup and hold slack, one corner loaded in each session, the sessions side by side
 # With several corners loaded, a generated clock's latency mixes them, so each corner is judged alone.
 proc judge {stage database spefs} {
+    set sessions {}
     dict for {mode mode_sdc} $::mode_sdcs {
         foreach corner $::corners {
             set commands {}
@@ -98,7 +132,13 @@ proc judge {stage database spefs} {
             lappend commands {set hold_total [sta::time_sta_ui [sta::total_negative_slack_cmd min]]}
             lappend commands {puts [format "%s setup WNS %8.1f ps TNS %10.1f ps, hold WNS %8.1f ps TNS %10.1f ps" \
                 $label $setup $setup_total $hold $hold_total]}
-            set result [run_session "eco_judge_${stage}_${corner}_$mode" $commands]
+            lappend sessions "eco_judge_${stage}_${corner}_$mode" $commands
+        }
+    }
+    set results [run_sessions $sessions]
+    dict for {mode mode_sdc} $::mode_sdcs {
+        foreach corner $::corners {
+            set result [dict get $results "eco_judge_${stage}_${corner}_$mode"]
             set line [lsearch -inline -regexp [split $result \n] "^eco: $stage +$corner +$mode "]
             if {$line == ""} {
                 puts $result
@@ -123,17 +163,17 @@ if {$extracted in [dict values $spefs]} {
     extract_spef eco_extract_input $database $extracted
 }
 
-# Judge the input, unless ECO_JUDGE_INPUT is 0 (each judgement takes four sessions of about a minute)
+# Judge the input, unless ECO_JUDGE_INPUT is 0 (each judgement takes four sessions side by side)
 set judgement {}
 if {![info exists ::env(ECO_JUDGE_INPUT)] || $::env(ECO_JUDGE_INPUT)} {
     judge before $database $spefs
     progress "judged the input"
 }
 
-# Measure each shift-mode hold miss at a corner, in a session of its own on the input
+# Write the commands that measure each shift-mode hold miss at a corner, for a session of its own on the input
 # The shift constraints time every scan flop, the registers behind the clock gates included, so they are read as
 # written. Only flop data and scan inputs are kept.
-proc shift_hold_misses {corner spef margin} {
+proc shift_hold_commands {corner spef margin} {
     set free_sdc [dict get $::mode_sdcs shift]
     set commands {}
     foreach library $::env([string toupper $corner]_LIB_FILES) {
@@ -162,7 +202,11 @@ proc shift_hold_misses {corner spef margin} {
             puts [format "eco_shift: miss %s %.2f %s" [get_full_name $pin] [get_property $path slack] [get_full_name [get_property $path startpoint]]]
         }
     }
-    set result [run_session eco_shift_hold_$corner $commands]
+    return $commands
+}
+
+# Read one corner's shift-mode session: the delay stage, the ADC lanes' offset and the misses
+proc shift_hold_misses {corner result margin} {
     set stage ""
     set misses [dict create]
     foreach line [split $result \n] {
@@ -192,8 +236,15 @@ set lane_offsets [dict create]
 # brings the ADC tree's launches earlier by that much on the crossings into the other trees
 set shift_window [expr {[info exists ::env(ECO_ADC_WINDOW_PS)] ? $::env(ECO_ADC_WINDOW_PS) : 100.0}]
 if {$targeted} {
+    set sessions {}
     foreach corner $corners {
-        lassign [shift_hold_misses $corner [dict get $spefs $corner] [expr {$shift_select + $shift_window}]] stage misses
+        lappend sessions eco_shift_hold_$corner \
+            [shift_hold_commands $corner [dict get $spefs $corner] [expr {$shift_select + $shift_window}]]
+    }
+    set results [run_sessions $sessions]
+    foreach corner $corners {
+        lassign [shift_hold_misses $corner [dict get $results eco_shift_hold_$corner] \
+            [expr {$shift_select + $shift_window}]] stage misses
         dict set shift_stage $corner $stage
         dict set shift_misses $corner $misses
     }
