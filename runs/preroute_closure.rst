@@ -445,5 +445,5 @@ routed in detail: the release run's detailed route needed the memory.
 A release run from commit f59c509 was stopped in global routing when trial 2's tree stage came out, and started
 again from commit f7290ff with the reorder on. That run was in its tree stage when trial 2 stopped; it was stopped
 and started again from commit 38d7519, which keeps the reorder off (``SCAN_REORDER`` unset). The release
-run therefore built the stitch order (run record "Release 1.1 run"), and the reorder waits for a run through
+run therefore built the stitch order (run record "Release 1.1 runs"), and the reorder waits for a run through
 detailed routing and sign-off.

@@ -1,16 +1,22 @@
-Release 1.1 run
-===============
+Release 1.1 runs
+================
 
-Release 1.1 is not made. Its run from a clean checkout built the base layout with one detailed route, and the
-post-route ECO then failed, first with DRT-1231 and then, after a fix to the ECO alone, with 662 router markers. No
-layout of the 1.1 flow has passed sign-off from a clean checkout, so the README's figures stay release 1.0's.
+Release 1.1 is not made. Two release runs from clean clones built the same base layout byte for byte, one on the
+machine that had built the working run and one on a machine of the same kind started anew, each with one detailed
+route of every signal net. The first run's ECO stopped with DRT-1231, a pin without an access point (section First
+run). The second run was stopped when its ECO began, since its input was the first run's layout and its ECO the same
+up to that stop. The ECO of commit c4b4046 was then run on that layout in a separate folder, with the wires around
+the known pin freed from its first pass (section Second run). Its first routing pass left 3,454 violations, against
+the first run's 3,300, and it was stopped in its second pass for lack of time, so whether the round now ends with no
+marker is not known. No layout of the 1.1 flow has passed sign-off with ``--release``, so the README's figures stay
+release 1.0's.
 
-The run
--------
+First run
+---------
 
 A clean clone of commit 38d7519 was made in a new folder beside the locked copy, with an empty ``build``, and
-``make signoff SIGNOFF_RELEASE=1`` was run in it from 15:44 UTC on 27 December 2026, on this machine with nothing
-else heavy beside it. ``scripts/signoff.sh`` built every stage from the RTL to the GDS at 8 threads, in 1 h 48 min
+``make signoff SIGNOFF_RELEASE=1`` was run in it from 15:44 UTC on 27 December 2026, on the machine that had built the working
+run, with nothing else heavy beside it. ``scripts/signoff.sh`` built every stage from the RTL to the GDS at 8 threads, in 1 h 48 min
 9 s. The stages through the tree equal the working run's databases byte for byte, built in another folder:
 
 .. list-table:: Base variant (MD5, first eight hex digits)
@@ -18,7 +24,7 @@ else heavy beside it. ``scripts/signoff.sh`` built every stage from the RTL to t
 
    * - Database
      - Working run
-     - Release run
+     - First run
    * - ``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``
      - ``fe83c1c6``, ``d1a6231b``, ``ef59866e``
      - equal
@@ -80,8 +86,8 @@ nets' wires, and the wires of nets further out left its ``SE`` pin without an ac
 sign-off had no eco layout to judge, and ``make signoff`` ended with exit status 2 after 2 h 23 min 17 s, with a
 42.7 GB peak (the ECO's router).
 
-The ECO fix that did not serve
-------------------------------
+The in-session restart
+~~~~~~~~~~~~~~~~~~~~~~
 
 Commit b201c8d, on 38d7519 and changing ``flow/eco.tcl`` alone (the same change is commit 637c2fc on main, taken
 back by commit eb924b2), made the ECO catch DRT-1231 in its own session: it read the pin from the router's log, destroyed the wires of the 191 nets near that pin's cell (the cell grown by
@@ -110,8 +116,8 @@ its first two passes, and then DRT-1231 once more in its third, on
 flop beside freed nets. The ECO had freed 146 nets around that one and started the router again, about 1 h 52 min
 into the round, when this record was written, and the run was left to end with the session.
 
-What it leaves
---------------
+What the first run left
+~~~~~~~~~~~~~~~~~~~~~~~
 
 - The base layout of the 1.1 flow rebuilds from a clean checkout, and its tree stage and placement are equal to the
   working run's from another folder. The ECO's change-only route is not robust: in the working run it needed the
@@ -121,8 +127,8 @@ What it leaves
   database first, or fall back to routing every signal net again. Neither is written yet.
 - Release 1.0 (commit b656cec) remains the signed-off release.
 
-Run times
----------
+Run times of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -143,5 +149,99 @@ Run times
      - 1 h 17 min 45 s
      - 41.9 GB (the router's own figure)
    * - ECO round, second invocation, to the stop
-     - about 1 h 52 min when this record was written, not finished
+     - not finished; about 1 h 52 min in when last read, and then stopped
      - 
+
+Second run
+----------
+
+A clean clone of commit b68c844 was made beside the locked copy, with an empty ``build``, and ``make signoff
+SIGNOFF_RELEASE=1`` was run in it from 20:27 UTC on 27 December 2026. That commit adds to the first run's the new
+ECO starts after DRT-1231 (``scripts/eco_round.sh``) and changes nothing that the base variant reads. The machine was
+of the same kind (15 cores, 48 GB), but had been started anew and held none of the earlier build folders. Nothing
+else heavy ran beside the build. ``make final`` took 4 h 40 min 44 s at 8 threads, against 1 h 48 min 9 s in the
+first run, and its databases equal the first run's byte for byte:
+
+.. list-table:: Base variant (MD5, first eight hex digits)
+   :header-rows: 1
+
+   * - Database
+     - First run
+     - Second run
+   * - ``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``
+     - ``fe83c1c6``, ``d1a6231b``, ``ef59866e``
+     - equal
+   * - ``4_1_cts.odb``, ``4_cts.odb``, ``5_1_grt.odb``
+     - ``441fb3f7``, ``6e82a26a``, ``b486113b``
+     - equal
+   * - ``5_2_route.odb``, ``6_final.odb``
+     - ``78d99fee``, ``d76ae7f4``
+     - equal
+
+Detailed routing went through the same seven passes with the same violation counts (25,748 to 0) in 2 h 34 min
+40 s, at a 38.5 GB peak; the first run took 50 min 21 s. The tree stage took 27 min 34 s and its sizing and repair
+steps 21 min, against 11 and 9 min. The tree stage's hold buffers by cause (``make hold-causes`` on ``4_cts.odb``,
+placement estimate) are 3,267: scan links 1,641, SRAM inputs 749, ports 458, crossings 374, functional paths 45.
+``make clock-tree-report`` on the same database gives 334.7 ps of insertion delay and 70.4 ps of skew at SS, and
+``make shift-endpoints`` clocks all 10,942 scan flops in shift mode, with 33,962 timed hold endpoints at SS and at FF
+(worst +11.2 ps at SS and +5.6 ps at FF on that estimate).
+
+The ECO's input was therefore the first run's base layout, and the round is the same up to its route: the first
+run's second invocation had repeated it line for line up to the DRT-1231. Rather than spend that start again, the
+clone's ``make`` was stopped at 01:08 UTC, when its ECO had just begun. The ECO of commit c4b4046 (which also runs
+the round's judging sessions side by side) was run at 12 threads in a separate checkout, from a copy of the clone's
+``6_1_fill.odb`` (``e5189842``), with ``ECO_ACCESS_SEED`` naming the pin that the first run had found without an
+access point. Its judgement of the input equals the first run's (func setup +1.8 / +2.4 ps and hold +2.0 / -0.1 ps
+at SS / FF, shift hold +5.8 / -4.9 ps). It made the same 73 cells (11 shift-mode inputs chained with 19 buffers, 54
+func hold buffers), and freed 2,214 nets beside the changed cells and the seeded pin's cell, 2,348 in all, in
+8 min 39 s from the start of the round to the end of its global route:
+
+.. code-block:: text
+
+   eco: freeing the nets around u_fifo/u_sync_write_pointer/first_stage\[3\]$_DFF_P_/SE, which an earlier start found without an access point
+   eco: freed the wires of 2214 more nets that cross the 73 changed cells
+   eco:  519 s  routed the changed nets globally
+   [INFO DRT-0199]   Number of violations = 3454.
+
+The router's pin access and first pass took 37 min, with the first pass at 30 min 46 s and a peak near 41 GB. The
+second pass was at about half its workers, with 2,632 violations at that point, when the run was stopped for lack of
+time, about 1 h 20 min into the round. It had not reached the third pass, in which the first run had stopped, so the
+seeded pin's fate, the markers at the end and the ECO's timing are not known. The second run leaves:
+
+- The base layout of the 1.1 flow rebuilds byte for byte on a second machine of the same kind, every stage of it.
+- On a machine this slow a release run takes about 7 h or more: 4 h 40 min for ``make final``, well over an hour
+  for the ECO, and the final report, GDS and sign-off on top. That is not the under four hours aimed at.
+- The ECO's restart in a new session after DRT-1231 (``scripts/eco_round.sh``) has been run only with a stub in
+  place of the router. Seeded with the first run's pin, the round got past its global route and first routing pass
+  without a stop.
+
+Run times of the second run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Peak memory
+   * - synthesis (``1_2_yosys``)
+     - 13 min 41 s
+     - 0.5 GB
+   * - global placement (``3_3_place_gp``)
+     - 16 min 39 s
+     - 2.2 GB
+   * - tree stage (``4_1_cts``)
+     - 27 min 34 s
+     - 2.3 GB
+   * - global route (``5_1_grt``)
+     - 21 min 4 s
+     - 3.5 GB
+   * - detailed route (``5_2_route``)
+     - 2 h 34 min 40 s
+     - 38.5 GB
+   * - ``make final``, in all
+     - 4 h 40 min 44 s
+     - 38.5 GB
+   * - ECO round from commit c4b4046, seeded, to its stop in the second routing pass
+     - about 1 h 20 min, not finished
+     - about 41 GB (the router's own figure)

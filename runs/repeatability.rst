@@ -208,3 +208,18 @@ OpenROAD were not seen to depend on the machine or the folder: the second machin
 through ``3_place.odb``. The project's scripts under ``flow/`` and ``scripts/`` were searched for sorts and loops
 over object handles, and none is left; two caches keyed by handle serve lookups only, whose results do not depend on
 the order. The stages after the tree were not repeated on a second machine after the fix.
+
+The 1.1 flow on a machine started anew
+--------------------------------------
+
+The two release runs of the 1.1 flow (run record "Release 1.1 runs") were clean clones of commits 38d7519 and
+b68c844, which differ in the ECO stage alone. The first ran on the machine that had built the working run, the
+second on a machine of the same kind that had been started anew, without the earlier build folders, and that ran
+each stage timed in both runs 2.3 to 3.1 times slower (tree stage 27 min 34 s against 11 min, detailed route 2 h
+34 min 40 s against 50 min 21 s). Both used 8 threads. The second run's databases equal the first's byte for byte at every stage of the base
+variant, from ``1_synth.odb`` (``fe83c1c6``) through ``4_1_cts.odb`` (``441fb3f7``), ``5_1_grt.odb``
+(``b486113b``) and ``5_2_route.odb`` (``78d99fee``) to ``6_final.odb`` (``d76ae7f4``), and the detailed router
+reported the same violation count in each of its seven passes. With the tree stage's order by name (commit 251eaaf)
+and the thread count pinned, the base layout did not depend on the machine, the folder or the stage times in these
+two builds. The ECO stage at 12 threads, run in a third folder, judged the input as the first run had and added the
+same number of cells of each kind (same record, section Second run).

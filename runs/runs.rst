@@ -187,4 +187,14 @@ against the forwarded ``dac_fclk``, read as failing there until the tree and the
      - 0
      - base 0 router violations after 7 passes, 50 min 21 s; ECO not finished
      - base variant equal to the working run's through ``4_cts.odb``
-     - Release 1.1 run
+     - Release 1.1 runs
+   * - release 1.1 second run, clean clone on a machine started anew
+     - b68c844; the ECO from c4b4046 in a separate checkout
+     - base layout routed in detail; the seeded ECO stopped in its second routing pass for lack of time; no sign-off
+     - func +1.8 at SS, +2.4 at FF (extracted, before the ECO, DAC lanes in)
+     - 0
+     - func +2.0 at SS, -0.1 at FF; shift +5.8 at SS, -4.9 at FF (before the ECO)
+     - 0
+     - base 0 router violations after 7 passes, 2 h 34 min 40 s; ECO 3,454 after its first pass
+     - base variant equal to the first release 1.1 run's at every stage
+     - Release 1.1 runs

@@ -36,9 +36,11 @@ detailed route (59 min) and a one-round ECO that routed 2,785 nets again (43 min
 passed, without `--release`), with func setup at SS +62.7 ps and shift hold at SS +17.7 ps. A release run from a
 clean clone of commit 38d7519 rebuilt that run's placement and tree byte for byte in another folder and routed its
 base layout in one detailed route (50 min, 0 violations), but its ECO stopped with DRT-1231 on a pin beside a changed
-cell, and a second invocation with the router restarted in the same session ended at 662 markers
-([Release 1.1 run](runs/release_1_1.rst)). Release 1.1 is not made, and no figure in the table below comes from the
-1.1 flow.
+cell, and a second invocation with the router restarted in the same session ended at 662 markers. A second release
+run, from a clean clone of commit b68c844 on a machine of the same kind started anew, rebuilt that base layout byte
+for byte at every stage, in 4 h 40 min against 1 h 48 min; the ECO of commit c4b4046 was then run on it with the
+known pin's surroundings freed from the first pass, and its first routing pass left 3,454 violations (3,300 in the first run) before it was stopped for lack of time ([Release 1.1 runs](runs/release_1_1.rst)).
+Release 1.1 is not made, and no figure in the table below comes from the 1.1 flow.
 
 ## Targets and results
 
@@ -199,15 +201,15 @@ It would matter only for a core reset shorter than 14 cycles.
 
 ## Open work
 
-- Release 1.1 is not made. Its release run from a clean clone of commit 38d7519 built the base layout, and the
-  one-round ECO then stopped with DRT-1231 in its third routing pass, on the `SE` pin of an untouched flop one
-  cell beyond the freed nets. Restarting the router in the same session left 662 markers, most of them between
-  supply rails and clock wires that nothing had touched, and that change was taken out again. The ECO needs a
-  restart in a new session, or a fall-back to routing every signal net, when the router finds a pin without access
-  ([Release 1.1 run](runs/release_1_1.rst)). The hand-off views, `runs/signoff.csv` and the release record wait for
-  a passing run, and every figure in the tables above is release 1.0's. On the working run the core_clk port
-  registers sat up to 43.8 ps from the mean (limit 50; 31.8 in release 1.0), and the worst data slew was 0.3179 ns
-  against the 0.32 ns limit; global route now repairs slew to 75% of the limit (commit f59c509).
+- Release 1.1 is not made. Both release runs of the 1.1 flow built the same base layout byte for byte, one on a
+  machine of the same kind started anew, which took 4 h 40 min for `make final` against 1 h 48 min; a release run
+  there would take about 7 h, not the under 4 h aimed at. The ECO now ends a start on DRT-1231 (a pin without an
+  access point), and `scripts/eco_round.sh` starts it again in a new session with the wires around that pin's cell
+  freed, twice at most, before it routes every signal net again. That restart has been run only with a stub in place of the router: the seeded ECO on the second run's layout was stopped in its second routing pass. The hand-off views,
+  `runs/signoff.csv` and the release record wait for a passing run, and every figure in the tables above is release
+  1.0's ([Release 1.1 runs](runs/release_1_1.rst)). On the working run the core_clk port registers sat up to 43.8 ps
+  from the mean (limit 50; 31.8 in release 1.0), and the worst data slew was 0.3179 ns against the 0.32 ns limit;
+  global route now repairs slew to 75% of the limit (commit f59c509).
 - The ECO stage now routes in detail only the nets it changed, those whose low-layer wires cross the changed
   cells, and the nets on the cells beside them. On the working run it added 88 cells (23 for shift-mode hold, 65
   for func hold), routed 2,785 of 119,849 nets again in 34 min to 0 markers, and took 43 min in all; with only the
