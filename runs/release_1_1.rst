@@ -204,8 +204,8 @@ func hold buffers), and freed 2,214 nets beside the changed cells and the seeded
    [INFO DRT-0199]   Number of violations = 3454.
 
 The router's pin access and first pass took 37 min, with the first pass at 30 min 46 s and a peak near 41 GB. The
-second pass was at about half its workers, with 2,632 violations at that point, when the run was stopped for lack of
-time, about 1 h 20 min into the round. It had not reached the third pass, in which the first run had stopped, so the
+second pass had gone through nine tenths of its workers, with 1,258 violations at that point (the first run ended
+that pass at 780), when the run was stopped for lack of time, about 1 h 20 min into the round. It had not reached the third pass, in which the first run had stopped, so the
 seeded pin's fate, the markers at the end and the ECO's timing are not known. The second run leaves:
 
 - The base layout of the 1.1 flow rebuilds byte for byte on a second machine of the same kind, every stage of it.

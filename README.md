@@ -203,7 +203,7 @@ It would matter only for a core reset shorter than 14 cycles.
 
 - Release 1.1 is not made. Both release runs of the 1.1 flow built the same base layout byte for byte, one on a
   machine of the same kind started anew, which took 4 h 40 min for `make final` against 1 h 48 min; a release run
-  there would take about 7 h, not the under 4 h aimed at. The ECO now ends a start on DRT-1231 (a pin without an
+  there would take an estimated 7 h or more, not the under 4 h aimed at. The ECO now ends a start on DRT-1231 (a pin without an
   access point), and `scripts/eco_round.sh` starts it again in a new session with the wires around that pin's cell
   freed, twice at most, before it routes every signal net again. That restart has been run only with a stub in place of the router: the seeded ECO on the second run's layout was stopped in its second routing pass. The hand-off views,
   `runs/signoff.csv` and the release record wait for a passing run, and every figure in the tables above is release
