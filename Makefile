@@ -189,6 +189,40 @@ hold-causes-bad:
 		{ echo "hold-causes-bad: the report failed, but not on the missing hold buffers"; exit 1; }
 	@echo "hold-causes-bad: the report rejected the database without hold buffers, as it must"
 
+# Hold step from one parasitic source to another, per endpoint class
+# Writes the hold endpoints of both modes at SS and FF (scripts/hold_endpoints.tcl) from the global routes of
+# HOLD_STEP_BEFORE and from the extracted parasitics of HOLD_STEP_AFTER (extracted here unless HOLD_STEP_SPEF names
+# them), the eight sessions side by side, and compares them per endpoint (scripts/hold_step.py).
+.PHONY: hold-step
+
+HOLD_STEP_BEFORE ?= $(FLOW_RESULTS)/5_1_grt.odb
+HOLD_STEP_AFTER ?= $(FLOW_RESULTS)/6_final.odb
+HOLD_STEP_WORK ?= $(PROJECT_DIR)/build/hold_step
+HOLD_STEP_SPEF ?= $(HOLD_STEP_WORK)/after.spef
+HOLD_ENDPOINTS = $(FLOW_OBJECT_VARS) openroad -no_init -no_splash -threads 1 -exit scripts/hold_endpoints.tcl
+
+hold-step:
+	mkdir -p $(HOLD_STEP_WORK)
+	test -f $(HOLD_STEP_SPEF) || $(FLOW_OBJECT_VARS) DATABASE=$(HOLD_STEP_AFTER) SPEF=$(HOLD_STEP_SPEF) \
+		$(OPENROAD) scripts/extract_spef.tcl > $(HOLD_STEP_WORK)/extract.log 2>&1
+	status=0; pids=; \
+	for mode in func shift; do for corner in slow fast; do \
+		MODE=$$mode TIMING_CORNER=$$corner DATABASE=$(HOLD_STEP_BEFORE) GLOBAL_ROUTE=1 \
+			TABLE=$(HOLD_STEP_WORK)/before_$${mode}_$$corner.txt $(HOLD_ENDPOINTS) \
+			> $(HOLD_STEP_WORK)/before_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+		MODE=$$mode TIMING_CORNER=$$corner DATABASE=$(HOLD_STEP_AFTER) SPEF=$(HOLD_STEP_SPEF) \
+			TABLE=$(HOLD_STEP_WORK)/after_$${mode}_$$corner.txt $(HOLD_ENDPOINTS) \
+			> $(HOLD_STEP_WORK)/after_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status = 0 || { grep -l "ERROR\|Error" $(HOLD_STEP_WORK)/*.log; exit 1; }
+	for mode in func shift; do for corner in slow fast; do \
+		echo "== $$mode $$corner"; \
+		python3 scripts/hold_step.py $(HOLD_STEP_WORK)/before_$${mode}_$$corner.txt \
+			$(HOLD_STEP_WORK)/after_$${mode}_$$corner.txt --out $(HOLD_STEP_WORK)/step_$${mode}_$$corner.txt \
+			|| exit 1; \
+	done; done
+
 # Per-lane converter table at SS and FF, from the final layout's extracted parasitics
 # EXTRACT=0 with SPEF or GLOBAL_ROUTE=1 takes the parasitics from elsewhere, and LANES_DB names another database.
 .PHONY: converter-lanes converter-lanes-bad
@@ -238,25 +272,35 @@ timing:
 	$(FLOW_OBJECT_VARS) DATABASE=$(TIMING_DB) TIMING_CORNER=slow $(OPENROAD) scripts/stage_timing.tcl
 	$(FLOW_OBJECT_VARS) DATABASE=$(TIMING_DB) TIMING_CORNER=fast $(OPENROAD) scripts/stage_timing.tcl
 
-# Global routing, then shift-mode hold repair on its routes
-# The flow's global-route stage repairs slew and func hold with the margins of flow/pre_global_route.tcl; the shift
-# constraints are then applied in a session of their own, on the same routes, and the changed nets routed again
-# globally, so that detailed routing starts from a layout that meets both modes at the estimate.
-GRT_SHIFT_HOLD_MARGIN ?= 10
+# Global routing, then hold repair by endpoint class and shift-mode hold repair on its routes
+# The flow's global-route stage repairs slew and func hold with the margins of flow/pre_global_route.tcl. The func
+# classes named in GRT_FUNC_CLASS_MARGINS are then repaired to margins of their own, and the shift constraints are
+# applied with the shift classes' margins, each in a session of its own on the same routes, with the changed nets
+# routed again globally, so that detailed routing starts from a layout that meets both modes at the estimate. The
+# class margins are set in flow/hold_margins.mk from the step between global routes and extraction.
+include flow/hold_margins.mk
 GRT_DONE = $(FLOW_OBJECTS)/grt_shift_hold.done
 
 grt: cts $(GRT_DONE)
 
-$(GRT_DONE): $(FLOW_RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/shift_hold.tcl constraints/shift.sdc
+$(GRT_DONE): $(FLOW_RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/shift_hold.tcl flow/hold_classes.tcl \
+		flow/hold_margins.mk constraints/shift.sdc
 	rm -f $(FLOW_RESULTS)/5_1_grt.odb
 	$(STAGE_ORFS) grt
 	$(ORFS) vars
+	$(if $(strip $(GRT_FUNC_CLASS_MARGINS)),$(FLOW_OBJECT_VARS) DATABASE=$(FLOW_RESULTS)/5_1_grt.odb GLOBAL_ROUTE=1 \
+		HOLD_MODE=func SHIFT_HOLD_MARGIN=$(GRT_FUNC_HOLD_MARGIN) CLASS_HOLD_MARGINS='$(GRT_FUNC_CLASS_MARGINS)' \
+		$(OPENROAD) flow/shift_hold.tcl)
 	$(FLOW_OBJECT_VARS) DATABASE=$(FLOW_RESULTS)/5_1_grt.odb GLOBAL_ROUTE=1 \
-		SHIFT_HOLD_MARGIN=$(GRT_SHIFT_HOLD_MARGIN) $(OPENROAD) flow/shift_hold.tcl
+		SHIFT_HOLD_MARGIN=$(GRT_SHIFT_HOLD_MARGIN) CLASS_HOLD_MARGINS='$(GRT_SHIFT_CLASS_MARGINS)' \
+		$(OPENROAD) flow/shift_hold.tcl
 	touch $@
 
+# Detailed routing at a thread count of its own, since the router's result follows it
+ROUTE_CORES ?= $(NUM_CORES)
+
 route: grt
-	$(STAGE_ORFS) route
+	$(STAGE_ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 final: route
 	$(STAGE_ORFS) finish

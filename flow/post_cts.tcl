@@ -446,8 +446,7 @@ foreach name [lsort -dictionary -unique $dfe_old_leaves] {
 global_connect
 estimate_parasitics -placement
 
-# Reorder the scan chains by leaf arrival, if asked (SCAN_REORDER=1)
-# It is off until a build with it has been routed in detail and signed off.
+# Reorder the scan chains by leaf arrival (SCAN_REORDER=1, the flow's setting)
 if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER) == 1} {
     source $::env(FLOW_DIR)/scan_reorder.tcl
     estimate_parasitics -placement

@@ -1,9 +1,11 @@
-# Shift-mode hold repair
+# Shift-mode hold repair, and hold repair by endpoint class
 
 # Run as openroad -exit -no_init flow/shift_hold.tcl with FLOW_VARS and DATABASE, a database with the trees
 # built and the scan clock branches balanced. Rewrites DATABASE in place. With GLOBAL_ROUTE=1 the database must
 # hold global routes: parasitics come from them, and the nets that the repair changes are routed again globally
-# before the database is written. SHIFT_HOLD_MARGIN (ps) replaces the flow's hold margin.
+# before the database is written. SHIFT_HOLD_MARGIN (ps) replaces the flow's hold margin. HOLD_MODE=func repairs
+# with the functional constraints instead of the shift constraints. CLASS_HOLD_MARGINS ("scan 18 data 14", say)
+# then repairs the endpoints of each class named (flow/hold_classes.tcl) to a margin of its own, above the first.
 #
 # The tree stage repairs hold with the functional constraints only. In shift mode the ports are timed against
 # the mean scan_clk arrival with a zero minimum delay, every register is clocked by scan_clk, and paths between
@@ -13,6 +15,7 @@
 
 source $::env(FLOW_VARS)
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/hold_classes.tcl
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
     read_liberty -corner slow $lib
@@ -24,7 +27,16 @@ read_db $::env(DATABASE)
 source $::env(LAYER_PARASITICS_FILE)
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_DIR)/constraints/shift.sdc
+set mode [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "shift"}]
+if {$mode ni {func shift}} {
+    utl::error FLW 956 "HOLD_MODE is $mode, not func or shift"
+}
+if {$mode == "func"} {
+    read_sdc $::env(PROJECT_DIR)/flow/flow.sdc
+} else {
+    read_sdc $::env(PROJECT_DIR)/constraints/shift.sdc
+}
+puts "shift_hold: $mode mode"
 set global_routes [expr {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE)}]
 if {$global_routes} {
     if {![grt::have_routes]} {
@@ -40,7 +52,7 @@ if {$global_routes} {
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Judge hold in shift mode before repair
-puts "shift_hold: before repair"
+puts "shift_hold: before repair, $mode mode"
 report_worst_slack -min
 report_tns -min
 
@@ -72,7 +84,60 @@ puts "shift_hold: [llength $held_flops] DAC port flops released for the repair"
 # by clocking the lane flops before the mean scan_clk arrival (flow/test_clocks.tcl), and judged by sign-off; this
 # exclusion is this repair's alone and is not written out.
 set_false_path -hold -to [get_pins {u_adc/word*/D}]
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+
+# Keep repair off the DAC lanes in func mode, as global routing does (flow/pre_global_route.tcl)
+# With one corner per session their hold is judged by make forward-lanes and sign-off.
+if {$mode == "func"} {
+    set_false_path -hold -to [get_ports {dac_data[*] dac_valid}]
+}
+
+# Keep func setup margin; shift mode has microseconds of it
+set setup_margin [expr {$mode == "func" ? 20 : 0}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+# Repair each class named in CLASS_HOLD_MARGINS to its own margin, with the other classes' endpoints under that
+# margin taken out of the hold check for the repair alone
+proc repair_class {class margin setup_margin} {
+    set others {}
+    set count 0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 \
+            -slack_max $margin] {
+        if {[$path_end is_unconstrained]} {
+            continue
+        }
+        if {[hold_class $path_end] == $class} {
+            incr count
+        } else {
+            lappend others [[$path_end path] pin]
+        }
+    }
+    puts "shift_hold: class $class, $count endpoints under $margin ps, [llength $others] of other classes set aside"
+    if {$count == 0} {
+        return
+    }
+    if {[llength $others] > 0} {
+        set_false_path -hold -to $others
+    }
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -verbose
+    if {[llength $others] > 0} {
+        unset_path_exceptions -hold -to $others
+        set probe [lindex $others 0]
+        set ends [find_timing_paths -path_delay min -to $probe]
+        if {[llength $ends] == 0 || [[lindex $ends 0] is_unconstrained]} {
+            utl::error FLW 957 "the hold check to [get_full_name $probe] did not come back after the class repair"
+        }
+    }
+}
+if {[info exists ::env(CLASS_HOLD_MARGINS)]} {
+    foreach {class margin} $::env(CLASS_HOLD_MARGINS) {
+        if {$class ni {port sram scan crossing data} || ![string is double -strict $margin]} {
+            utl::error FLW 958 "CLASS_HOLD_MARGINS holds '$class $margin', not a class and a margin in ps"
+        }
+        if {$margin > $hold_margin} {
+            repair_class $class $margin $setup_margin
+        }
+    }
+}
 foreach entry $held_flops {
     lassign $entry inst master location
     if {[[$inst getMaster] getName] != $master || [$inst getLocation] != $location} {
