@@ -192,24 +192,32 @@ hold-causes-bad:
 # Hold step from one parasitic source to another, per endpoint class
 # Writes the hold endpoints of both modes at SS and FF (scripts/hold_endpoints.tcl) from the global routes of
 # HOLD_STEP_BEFORE and from the extracted parasitics of HOLD_STEP_AFTER (extracted here unless HOLD_STEP_SPEF names
-# them), the eight sessions side by side, and compares them per endpoint (scripts/hold_step.py).
+# them), the eight sessions side by side, and compares them per endpoint (scripts/hold_step.py). The global routes
+# are read from a copy of HOLD_STEP_BEFORE with pin access computed again (flow/grt_parasitics.tcl);
+# HOLD_STEP_GLOBAL_ROUTE=stored reads them without, as the flow did before, and =fresh routes the database again
+# globally in each session; their tables take the prefixes before_stored and before_fresh.
 .PHONY: hold-step
 
 HOLD_STEP_BEFORE ?= $(FLOW_RESULTS)/5_1_grt.odb
 HOLD_STEP_AFTER ?= $(FLOW_RESULTS)/6_final.odb
 HOLD_STEP_WORK ?= $(PROJECT_DIR)/build/hold_step
 HOLD_STEP_SPEF ?= $(HOLD_STEP_WORK)/after.spef
+HOLD_STEP_GLOBAL_ROUTE ?= 1
+HOLD_STEP_TAG = before$(if $(filter fresh stored,$(HOLD_STEP_GLOBAL_ROUTE)),_$(HOLD_STEP_GLOBAL_ROUTE))
+HOLD_STEP_ROUTED = $(if $(filter 1,$(HOLD_STEP_GLOBAL_ROUTE)),$(HOLD_STEP_WORK)/before_access.odb,$(HOLD_STEP_BEFORE))
 HOLD_ENDPOINTS = $(FLOW_OBJECT_VARS) openroad -no_init -no_splash -threads 1 -exit scripts/hold_endpoints.tcl
 
 hold-step:
 	mkdir -p $(HOLD_STEP_WORK)
 	test -f $(HOLD_STEP_SPEF) || $(FLOW_OBJECT_VARS) DATABASE=$(HOLD_STEP_AFTER) SPEF=$(HOLD_STEP_SPEF) \
 		$(OPENROAD) scripts/extract_spef.tcl > $(HOLD_STEP_WORK)/extract.log 2>&1
+	$(if $(filter 1,$(HOLD_STEP_GLOBAL_ROUTE)),$(FLOW_OBJECT_VARS) DATABASE=$(HOLD_STEP_BEFORE) OUTPUT=$(HOLD_STEP_ROUTED) \
+		$(OPENROAD) scripts/pin_access_copy.tcl > $(HOLD_STEP_WORK)/pin_access.log 2>&1)
 	status=0; pids=; \
 	for mode in func shift; do for corner in slow fast; do \
-		MODE=$$mode TIMING_CORNER=$$corner DATABASE=$(HOLD_STEP_BEFORE) GLOBAL_ROUTE=1 \
-			TABLE=$(HOLD_STEP_WORK)/before_$${mode}_$$corner.txt $(HOLD_ENDPOINTS) \
-			> $(HOLD_STEP_WORK)/before_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+		MODE=$$mode TIMING_CORNER=$$corner DATABASE=$(HOLD_STEP_ROUTED) GLOBAL_ROUTE=$(HOLD_STEP_GLOBAL_ROUTE) \
+			TABLE=$(HOLD_STEP_WORK)/$(HOLD_STEP_TAG)_$${mode}_$$corner.txt $(HOLD_ENDPOINTS) \
+			> $(HOLD_STEP_WORK)/$(HOLD_STEP_TAG)_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 		MODE=$$mode TIMING_CORNER=$$corner DATABASE=$(HOLD_STEP_AFTER) SPEF=$(HOLD_STEP_SPEF) \
 			TABLE=$(HOLD_STEP_WORK)/after_$${mode}_$$corner.txt $(HOLD_ENDPOINTS) \
 			> $(HOLD_STEP_WORK)/after_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
@@ -218,8 +226,9 @@ hold-step:
 	test $$status = 0 || { grep -l "ERROR\|Error" $(HOLD_STEP_WORK)/*.log; exit 1; }
 	for mode in func shift; do for corner in slow fast; do \
 		echo "== $$mode $$corner"; \
-		python3 scripts/hold_step.py $(HOLD_STEP_WORK)/before_$${mode}_$$corner.txt \
-			$(HOLD_STEP_WORK)/after_$${mode}_$$corner.txt --out $(HOLD_STEP_WORK)/step_$${mode}_$$corner.txt \
+		python3 scripts/hold_step.py $(HOLD_STEP_WORK)/$(HOLD_STEP_TAG)_$${mode}_$$corner.txt \
+			$(HOLD_STEP_WORK)/after_$${mode}_$$corner.txt \
+			--out $(HOLD_STEP_WORK)/step_$(HOLD_STEP_TAG)_$${mode}_$$corner.txt \
 			|| exit 1; \
 	done; done
 
@@ -320,7 +329,9 @@ final: route
 # ECO_REROUTE=all, which routes every signal net again from its guides as release 1.0 did.
 .PHONY: eco
 
-ECO_ROUND ?= ECO_REPAIR=hold ECO_REROUTE=near
+# The round edits only what falls under the release floors: func hold under 6 ps (ECO_HOLD_MARGIN, repaired to it) and
+# shift-mode hold under 4 ps (ECO_SHIFT_HOLD_SELECT_PS, chained to 12 ps); a base layout above both is copied unchanged
+ECO_ROUND ?= ECO_REPAIR=hold ECO_REROUTE=near ECO_HOLD_MARGIN=6 ECO_SHIFT_HOLD_SELECT_PS=4
 
 # The round runs at a thread count of its own, since the detailed router's result follows it
 ECO_CORES ?= 12

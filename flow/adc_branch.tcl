@@ -105,7 +105,7 @@ foreach inst [list $and_or $root $branch] {
 
 # Report the lane flops' clock and their paths at SS
 source $::env(LAYER_PARASITICS_FILE)
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/flow.sdc
 estimate_parasitics -placement

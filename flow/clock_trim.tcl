@@ -15,7 +15,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(DATABASE)
 source $::env(LAYER_PARASITICS_FILE)
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/flow.sdc
 estimate_parasitics -placement

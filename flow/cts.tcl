@@ -4,9 +4,12 @@ source $::env(FLOW_DIR)/setup.tcl
 
 set block [ord::get_db_block]
 
-# Estimate clock wires on M5
-# The platform's clock estimate of 51 ohm/um is that of the lowest layers, and the clock nets route on M4 to M7.
-set_wire_rc -clock -layer M5
+# Estimate clock wires on M6
+# The platform's clock estimate of 51 ohm/um is that of the lowest layers. Global routing puts the trunk on M6 and M7
+# (flow/pre_global_route.tcl); on the first build with scan chains in clock order, M6 put the mean core_clk arrival
+# within 3 ps of its global routes at SS, where M5 put it 10 ps late (run record "Hold by endpoint class before
+# detailed routing"). The tree stage's later steps and the reports estimate clock wires the same way.
+set_wire_rc -clock -layer M6
 
 # Unhook the SRAM clock pins
 # The tree builder would give the macros a tree of their own with its own insertion delay, so their clock pins

@@ -17,17 +17,16 @@ foreach lib $libraries {
 puts "forward_lanes: $corner corner, reading $::env(DATABASE)"
 read_db $::env(DATABASE)
 source $::env(LAYER_PARASITICS_FILE)
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/flow.sdc
 if {[info exists ::env(SPEF)]} {
     puts "forward_lanes: parasitics from $::env(SPEF)"
     read_spef $::env(SPEF)
 } elseif {[info exists ::env(GLOBAL_ROUTE)]} {
-    puts "forward_lanes: global routing parasitics, routed again in this session"
-    source $::env(FASTROUTE_TCL)
-    global_route
-    estimate_parasitics -global_routing
+    puts "forward_lanes: global routing parasitics, from the routes stored in the database, with pin access"
+    source $::env(FLOW_DIR)/grt_parasitics.tcl
+    global_route_parasitics
 } else {
     puts "forward_lanes: placement estimate of the parasitics"
     estimate_parasitics -placement

@@ -461,9 +461,14 @@ foreach inst $dac_flops {
     $inst setDoNotTouch 1
 }
 
-# Give the trunk a double-width, double-spacing rule
+# Give the trunk a double-spacing rule at the layers' own width
+# Every routing layer of the kit is rect-only, and double-width trunk wires could not meet that rule where they join a
+# via or a pin: detailed routing on a double-width rule still had 307 markers after 15 passes, 298 of them on the
+# trunk (run record "Detailed route"). Global routing narrowed a double-width rule to double spacing until the
+# estimate of the tree stage's later steps was found to halve the trunk's resistance for the width that the routes
+# never had (run record "Hold by endpoint class before detailed routing"), so the rule is made narrow here.
 # Trunk nets are the tree nets that drive only buffers and clock gates; the leaf nets keep the default rule.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+create_ndr -name clock_trunk -spacing {*2}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_count 0
 foreach mux {u_core_clock_mux u_adc_clock_mux u_hclk_mux} {

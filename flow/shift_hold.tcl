@@ -25,7 +25,7 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $::env(DATABASE)
 source $::env(LAYER_PARASITICS_FILE)
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 set ::clock_tree_built 1
 set mode [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "shift"}]
 if {$mode ni {func shift}} {
@@ -42,9 +42,11 @@ if {$global_routes} {
     if {![grt::have_routes]} {
         utl::error FLW 991 "$::env(DATABASE) holds no global routes"
     }
+    # Compute pin access before the stored routes are read (flow/grt_parasitics.tcl)
+    pin_access
     global_route -start_incremental
     estimate_parasitics -global_routing
-    puts "shift_hold: global routing parasitics"
+    puts "shift_hold: global routing parasitics, with pin access computed again"
 } else {
     estimate_parasitics -placement
     puts "shift_hold: placement estimate of the parasitics"
@@ -158,4 +160,10 @@ report_worst_slack -min
 report_worst_slack -max
 report_tns -min
 report_checks -path_delay min -format end -group_path_count 5
+# Drop the access points again, as global routing does, since repair updates them in an order that does not repeat
+if {$global_routes} {
+    foreach access_point [[ord::get_db_block] getAccessPoints] {
+        odb::dbAccessPoint_destroy $access_point
+    }
+}
 write_db $::env(DATABASE)

@@ -10,7 +10,7 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(DATABASE)
 source $::env(LAYER_PARASITICS_FILE)
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]

@@ -11,7 +11,7 @@ read_db $::env(DATABASE)
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/flow.sdc
 source $::env(LAYER_PARASITICS_FILE)
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 set block [ord::get_db_block]
 

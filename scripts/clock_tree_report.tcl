@@ -15,7 +15,7 @@ foreach lib $::env(LIB_FILES) {
 puts "clock_tree_report: reading $::env(DATABASE)"
 read_db $::env(DATABASE)
 source $::env(LAYER_PARASITICS_FILE)
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/flow.sdc
 
@@ -25,14 +25,9 @@ if {[info exists ::env(SPEF)]} {
     puts "clock_tree_report: parasitics from $::env(SPEF)"
     read_spef $::env(SPEF)
 } elseif {[info exists ::env(GLOBAL_ROUTE)]} {
-    if {[grt::have_routes]} {
-        puts "clock_tree_report: global routing parasitics, from the routes stored in the database"
-    } else {
-        puts "clock_tree_report: global routing parasitics, routed again in this session"
-        source $::env(FASTROUTE_TCL)
-        global_route
-    }
-    estimate_parasitics -global_routing
+    puts "clock_tree_report: global routing parasitics, from the routes stored in the database, with pin access"
+    source $::env(FLOW_DIR)/grt_parasitics.tcl
+    global_route_parasitics
 } else {
     puts "clock_tree_report: placement estimate of the parasitics"
     estimate_parasitics -placement

@@ -46,7 +46,7 @@ if {[catch {
     }
     read_db $::env(DATABASE)
     source $::env(LAYER_PARASITICS_FILE)
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -layer M6
     set ::clock_tree_built 1
     source $::env(PROJECT_DIR)/flow/flow.sdc
 } message]} {
@@ -181,12 +181,11 @@ if {[info exists ::env(SPEF)]} {
     }
     set parasitics "extracted with [file tail $rules], written to $spef"
 } elseif {$global_route} {
-    set parasitics "estimated from global routing, not extracted"
-    puts "converter_lanes: routing globally for the parasitics"
+    set parasitics "estimated from the stored global routes with pin access, not extracted"
+    puts "converter_lanes: parasitics from the stored global routes"
     if {[catch {
-        source $::env(FASTROUTE_TCL)
-        global_route
-        estimate_parasitics -global_routing
+        source $::env(FLOW_DIR)/grt_parasitics.tcl
+        global_route_parasitics
     } message]} {
         fail "global routing failed: $message"
     }

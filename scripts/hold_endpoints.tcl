@@ -2,8 +2,9 @@
 
 # Run as openroad -exit -no_init scripts/hold_endpoints.tcl with FLOW_VARS, DATABASE (a database with the trees built),
 # TIMING_CORNER (slow or fast), MODE (func or shift) and TABLE (the file to write). SPEF names extracted parasitics;
-# with GLOBAL_ROUTE=1 the global routes stored in the database give them; without either the placement estimate is
-# used. SLACK_LIMIT_PS (60) bounds the hold slack of the endpoints written.
+# with GLOBAL_ROUTE=1 the global routes stored in the database give them, after pin access is computed again
+# (flow/grt_parasitics.tcl), with GLOBAL_ROUTE=stored the same routes read without pin access, as the flow read them
+# before, and with GLOBAL_ROUTE=fresh routes made again in this session; without either the placement estimate is used. SLACK_LIMIT_PS (60) bounds the hold slack of the endpoints written.
 #
 # Each row is one hold endpoint: its class, pin, slack, data arrival, and the clock arrivals at the launching and
 # capturing registers, so that two tables of one layout (global routes and extraction, say) can be compared per
@@ -27,7 +28,7 @@ foreach lib $libraries {
 puts "hold_endpoints: $mode mode, $corner corner, reading $::env(DATABASE)"
 read_db $::env(DATABASE)
 source $::env(LAYER_PARASITICS_FILE)
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 set ::clock_tree_built 1
 set sdc [expr {$mode == "func" ? "$::env(PROJECT_DIR)/flow/flow.sdc" : "$::env(PROJECT_DIR)/constraints/shift.sdc"}]
 read_sdc $sdc
@@ -35,12 +36,24 @@ set source placement
 if {[info exists ::env(SPEF)] && $::env(SPEF) != ""} {
     read_spef $::env(SPEF)
     set source "extracted ($::env(SPEF))"
-} elseif {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE)} {
+} elseif {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE) == "fresh"} {
+    source $::env(FASTROUTE_TCL)
+    source $::env(FLOW_DIR)/pre_global_route.tcl
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+    estimate_parasitics -global_routing
+    set source "global routes made again in this session"
+} elseif {[info exists ::env(GLOBAL_ROUTE)] && $::env(GLOBAL_ROUTE) != "0"} {
     if {![grt::have_routes]} {
         utl::error FLW 954 "$::env(DATABASE) holds no global routes"
     }
-    estimate_parasitics -global_routing
-    set source "global routes"
+    if {$::env(GLOBAL_ROUTE) == "stored"} {
+        estimate_parasitics -global_routing
+        set source "global routes stored in the database, read without pin access"
+    } else {
+        source $::env(FLOW_DIR)/grt_parasitics.tcl
+        global_route_parasitics
+        set source "global routes stored in the database, with pin access computed again"
+    }
 } else {
     estimate_parasitics -placement
 }

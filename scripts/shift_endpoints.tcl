@@ -22,7 +22,7 @@ foreach lib $libraries {
 puts "shift_endpoints: $corner corner, reading $::env(DATABASE)"
 read_db $::env(DATABASE)
 source $::env(LAYER_PARASITICS_FILE)
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 set ::clock_tree_built 1
 puts "shift_endpoints: constraints from $sdc"
 read_sdc $sdc

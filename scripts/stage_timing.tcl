@@ -16,17 +16,16 @@ foreach lib $libraries {
 puts "stage_timing: $corner corner, reading $::env(DATABASE)"
 read_db $::env(DATABASE)
 source $::env(LAYER_PARASITICS_FILE)
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/flow/flow.sdc
 if {[info exists ::env(SPEF)]} {
     puts "stage_timing: parasitics from $::env(SPEF)"
     read_spef $::env(SPEF)
 } elseif {[info exists ::env(GLOBAL_ROUTE)]} {
-    puts "stage_timing: global routing parasitics, routed again in this session"
-    source $::env(FASTROUTE_TCL)
-    global_route
-    estimate_parasitics -global_routing
+    puts "stage_timing: global routing parasitics, from the routes stored in the database, with pin access"
+    source $::env(FLOW_DIR)/grt_parasitics.tcl
+    global_route_parasitics
 } else {
     puts "stage_timing: placement estimate of the parasitics"
     estimate_parasitics -placement
