@@ -13,6 +13,25 @@ puts "Global-route adjustment: M2 0.50, M3 0.40, M4 0.25, M5 to M7 0.20"
 
 set block [ord::get_db_block]
 
+# Give every net that shares its name with an instance a name of its own
+# The tree stage names a buffer and its output net alike (dfe_port_clock_2, adc_lane_clock, sram_field_clock). SPEF
+# writes an instance pin and a net's internal node both as name:suffix, so OpenSTA took the extracted nodes of such a
+# net for pins of the buffer, warned that they were not found (STA-1652, over a thousand times) and left the net
+# without them. The nets are renamed before global routing, so that every later database and SPEF carries the new name.
+set renamed {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] != "NULL"} {
+        set new_name "${name}_net"
+        if {[$block findNet $new_name] != "NULL"} {
+            utl::error FLW 950 "net $new_name exists, so net $name cannot take that name"
+        }
+        $net rename $new_name
+        lappend renamed $name
+    }
+}
+puts "Nets renamed apart from their instances: [llength $renamed] ([join [lsort $renamed] {, }])"
+
 # Drop the pin-access catalogue once the guides are written
 # Repair in this stage updates the access points of the cells that it adds or moves, and those updates do not repeat
 # exactly. Two runs from the same tree database differed only in a duplicated back-reference of one hold buffer in

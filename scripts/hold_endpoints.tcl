@@ -6,8 +6,8 @@
 # (flow/grt_parasitics.tcl), with GLOBAL_ROUTE=stored the same routes read without pin access, as the flow read them
 # before, and with GLOBAL_ROUTE=fresh routes made again in this session; without either the placement estimate is used. SLACK_LIMIT_PS (60) bounds the hold slack of the endpoints written.
 #
-# Each row is one hold endpoint: its class, pin, slack, data arrival, and the clock arrivals at the launching and
-# capturing registers, so that two tables of one layout (global routes and extraction, say) can be compared per
+# Each row is one hold endpoint: its class, pin, slack, data arrival (launching clock included) and the clock arrival
+# at the capturing register, so that two tables of one layout (global routes and extraction, say) can be compared per
 # endpoint by scripts/hold_step.py. The classes are those of flow/hold_classes.tcl.
 
 source $::env(FLOW_VARS)
@@ -62,7 +62,7 @@ puts "hold_endpoints: parasitics from $source"
 # Write one row per endpoint under the limit
 set table [open $::env(TABLE) w]
 puts $table "# hold endpoints, $mode mode, $corner corner, parasitics from $source, written by scripts/hold_endpoints.tcl"
-puts $table "# class\tendpoint\tslack_ps\tarrival_ps\tlaunch_clock_ps\tcapture_clock_ps\tstartpoint"
+puts $table "# class\tendpoint\tslack_ps\tarrival_ps\tcapture_clock_ps\tstartpoint"
 set counts [dict create]
 set rows 0
 set path_ends [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1 \
@@ -79,9 +79,8 @@ foreach path_end $path_ends {
     set class [hold_class $path_end]
     set slack [sta::time_sta_ui [$path_end slack]]
     set arrival [sta::time_sta_ui [$path_end data_arrival_time]]
-    set launch [sta::time_sta_ui [$path_end source_clk_latency]]
     set capture [sta::time_sta_ui [$path_end target_clk_delay]]
-    puts $table [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%.2f\t%s" $class $end_name $slack $arrival $launch $capture $start_name]
+    puts $table [format "%s\t%s\t%.2f\t%.2f\t%.2f\t%s" $class $end_name $slack $arrival $capture $start_name]
     dict incr counts $class
     incr rows
 }
