@@ -2,8 +2,6 @@
 
 # Sourced after flow/setup.tcl in a session with timing loaded. hold_class sorts a hold path end into one of:
 #   port      the path starts at an input port or ends at an output port
-#   adc_lane  the path starts at an ADC lane flop, whose matched clock branch the global routes put about 18 ps later
-#             than extraction does (run record "Hold by endpoint class before detailed routing")
 #   sram      the endpoint is an SRAM macro pin
 #   scan      the endpoint is a scan flop's SI or SE pin
 #   crossing  launch and capture registers lie on different functional clock trees
@@ -56,9 +54,6 @@ proc hold_class {path_end} {
     set start_inst [pin_inst $start]
     if {$start_inst == "NULL" || [$path_end is_output_delay]} {
         return port
-    }
-    if {[regexp {^u_adc/word} [$start_inst getName]]} {
-        return adc_lane
     }
     set end_name [get_full_name [[$path_end path] pin]]
     set end_inst [pin_inst [[$path_end path] pin]]

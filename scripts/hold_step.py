@@ -14,7 +14,7 @@ import argparse
 import statistics
 import sys
 
-CLASSES = ("port", "adc_lane", "sram", "scan", "crossing", "data")
+CLASSES = ("port", "sram", "scan", "crossing", "data")
 
 
 def read_table(path):
