@@ -306,7 +306,9 @@ $(GRT_DONE): $(FLOW_RESULTS)/4_cts.odb flow/pre_global_route.tcl flow/shift_hold
 	touch $@
 
 # Detailed routing at a thread count of its own, since the router's result follows it
-ROUTE_CORES ?= $(NUM_CORES)
+# At 12 threads the first build with scan chains in clock order routed in 52 min with a 39.2 GB peak, which leaves
+# 8 GB of the machine's 47 GB (run record "Hold by endpoint class before detailed routing").
+ROUTE_CORES ?= 12
 
 route: grt
 	$(STAGE_ORFS) NUM_CORES=$(ROUTE_CORES) route

@@ -10,7 +10,7 @@
 # class before detailed routing"): for each endpoint that the extracted layout put under 6 ps (func) or 5 ps
 # (shift), the margin that would have kept it there. Only the shift-mode port paths needed more than 10 ps: the scan
 # input of chain 12's first flop lost 10.7 ps, so ports take 16 ps in shift mode. In func mode every class came out
-# at 6.0 ps or more from 10 ps, and the worst single steps (12.9 ps on an SRAM-side FIFO input, 9.9 ps on a scan
+# at 6.0 ps or more from 10 ps, and the worst single steps (12.9 ps on a FIFO storage flop input, 9.9 ps on a scan
 # input) would have raised thousands of endpoints for a few; the post-route ECO repairs such an endpoint.
 GRT_FUNC_HOLD_MARGIN ?= 10
 GRT_FUNC_CLASS_MARGINS ?=
