@@ -174,6 +174,10 @@ the placement estimate, 542.1 ps on the global routes), and on its global routes
 (``flow/clock_trim.tcl`` with global routing) was also tried on a copy of ``5_1_grt.odb``: it ran 15 minutes and left
 the latest sink later than before, and was not taken either.
 
+Every global-route figure in this section was read from stored routes restored without pin access points, which
+left about a quarter of the load pins unconnected; with access computed first, the gap shrank to about 10 ps and
+the M6 estimate came within 3 ps of the routes (run record "Hold by endpoint class before detailed routing").
+
 Detailed route
 --------------
 

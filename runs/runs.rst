@@ -198,3 +198,13 @@ against the forwarded ``dac_fclk``, read as failing there until the tree and the
      - base 0 router violations after 7 passes, 2 h 34 min 40 s; ECO 3,454 after its first pass
      - base variant equal to the first release 1.1 run's at every stage
      - Release 1.1 runs
+   * - first build with scan chains in clock order, this checkout
+     - 57b5197
+     - routed in detail at 12 threads and filled (``5_route.odb``); final stage stopped, no sign-off
+     - core_clk +59.5, adc_fclk +186.6, hclk +211.6, DAC lanes +1.8 (extracted, nets renamed)
+     - 0
+     - func +6.0 at FF; shift −10.1 at FF, −13.7 at SS on one scan input (extracted, nets renamed)
+     - 0
+     - 0 router violations after 7 passes, 52 min 3 s
+     - 2,239 hold buffers at global route
+     - Hold by endpoint class before detailed routing
