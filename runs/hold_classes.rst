@@ -321,3 +321,145 @@ The first build's detailed route ran at 12 threads on ``5_1_grt.odb``: 52 min 3 
 stitch-order working run had routed at 8 threads in 59 min 29 s with 38.6 GB. The peak leaves more than 5 GB free, so
 commit 7b4d50c pins detailed routing at 12 threads (``ROUTE_CORES``). Whether the layout repeats at 12 threads is to
 be shown by routing one global-route database twice.
+
+Second build: the fixes and the class margins
+---------------------------------------------
+
+Commit a96ba85 in a separate clone, from the first build's placement (``3_place.odb`` ``ef59866e``, copied), at 8
+threads with detailed routing at 12. Its tree stage ran beside the first build's detailed route, so its times are
+long; its scripts are those of the flow after commit 7b4d50c but for comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Database (MD5)
+     - Time
+     - Figures
+   * - tree stage (clock wire as M6, trunk rule narrow)
+     - ``4_1_cts.odb`` ``ecd1dc35``
+     - 19 min 2 s, beside another route
+     - 9,019 scan links changed; 1,211 hold buffers
+   * - sizing and shift-mode steps
+     - ``4_cts.odb`` ``f3b1fb89``
+     - 12 min 44 s
+     - shift-mode repair 710 buffers; ADC lane flops 81.3 ps before the mean ``scan_clk`` arrival at SS
+   * - global route, class repair
+     - ``5_1_grt.odb`` ``2722c4b1``
+     - 18 min 13 s
+     - 11 nets renamed; slew 125 buffers on 54 nets; func hold 131 buffers (101 endpoints); shift mode: 57
+       endpoints under 10 ps (worst −11.0 ps), then 27 ports under 16 ps, worst +10.0 ps after
+   * - detailed route, 12 threads
+     - 
+     - 53 min 9 s, 39.6 GB peak
+     - violations by pass 25,825, 2,096, 1,013, 5, 5, 0
+
+Judged at global route (stored routes with pin access, one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second build, ``5_1_grt.odb``
+   * - func setup at SS
+     - core_clk +8.6 ps (``dfe_tx_data[25]`` through 12 hold buffers), adc_fclk +76.1, hclk +94.0, DAC lanes +1.2
+   * - func hold at FF
+     - core_clk +10.0, adc_fclk +10.7, hclk +13.9, dac_fclk +18.1 ps
+   * - shift hold
+     - worst +10.0 ps at FF; +11.8 ps at SS (``u_fifo/u_sync_read_pointer/first_stage[0]``, now lifted)
+   * - core_clk at SS
+     - mean 296.9 ps, insertion 341.6 ps, skew 60.7 ps; 6 leaves 40.2 to 44.7 ps after the mean
+   * - converter lanes
+     - ADC −37.6 to +17.9 ps at SS, −25.4 to +8.8 ps at FF; DAC −29.4 to +8.8 ps at SS, −13.9 to +7.0 ps at FF
+   * - hold buffers (``make hold-causes``)
+     - 2,183: scan links 119, SRAM inputs 871, ports 587, crossings 571, functional 35 (first build 2,239)
+
+The ECO's judgement of the extracted base layout (``6_1_fill.odb``, nets renamed, one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+     - Hold TNS
+   * - func SS
+     - +1.8 ps (DAC lanes)
+     - +1.9 ps
+     - 0
+   * - func FF
+     - +2.4 ps
+     - +1.7 ps
+     - 0
+   * - shift SS
+     - +774.6 ps
+     - −16.6 ps
+     - −301.9 ps
+   * - shift FF
+     - +844.0 ps
+     - +1.7 ps
+     - 0
+
+Step from the global routes (with pin access) to that extraction, as above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Class
+     - Endpoints
+     - Worst step
+     - Median
+     - Data, capture
+     - Worst extracted
+   * - func FF
+     - sram
+     - 432
+     - −10.4 ps
+     - −0.8 ps
+     - −17.2, −17.0 ps
+     - +1.7 ps
+   * - func FF
+     - scan
+     - 7,606
+     - −13.4 ps
+     - −0.9 ps
+     - −15.3, −15.4 ps
+     - +4.8 ps
+   * - func FF
+     - data
+     - 759
+     - −13.6 ps
+     - −2.1 ps
+     - −15.2, −12.5 ps
+     - +5.3 ps
+   * - shift SS
+     - port
+     - 41
+     - −38.5 ps
+     - −31.4 ps
+     - −89.1, −58.2 ps
+     - −16.6 ps
+   * - shift SS
+     - crossing
+     - 5
+     - −29.3 ps
+     - +4.7 ps
+     - −79.8, −81.8 ps
+     - −14.2 ps
+   * - shift FF
+     - port
+     - 47
+     - −20.2 ps
+     - +1.3 ps
+     - −50.8, −47.9 ps
+     - +6.4 ps
+
+The shift-mode misses at SS are 38 AHB inputs into the ``hclk`` registers of ``u_ahb`` (``hwdata``, ``haddr`` and the
+control inputs) and the ``u_ahb/u_sync_ready`` synchronizer. The port budgets count from the mean ``scan_clk``
+arrival over every register, which fell 89 ps from the global routes to the extraction, while the ``hclk`` registers'
+clock fell 58 ps; the first build had the same inputs at +21.3 ps or more, with more hold buffers on them from a
+repair that had read the routes without pin access. Why the global routes put the mean ``scan_clk`` arrival so much
+later than extraction does was not found; a single class margin for ports would have to be about 45 ps to cover it.
+In func mode the steps are close to the first build's, and a few SRAM, scan and data inputs came out under 6 ps
+(worst +1.7 ps); the ECO repairs those.

@@ -105,8 +105,8 @@ needs and does not ship; only its SIGNOFF PASS counts as signed off.
 |---|---|
 | `make ci` | the test command: model self-check, four-state reset simulation, sign-off's function checks (bench, coverage, mutants) beside the flow through placement, then the floorplan check and its bad-input run, utilization and the SLVT share, and `signoff run --early` on the placed database side by side; 31 min 32 s in a clean clone of commit 326d137 with the machine otherwise idle (9 passed), of which 29 min in synthesis and placement at 8 threads; over the 20 minutes aimed at |
 | `tb/run.sh` | builds the testbench with Verilator and runs every run; `--bad`, `--bad-dac` and `--bad-dwell` are its bad-input runs |
-| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage into `build/flow`; each restarts from the stage whose inputs changed; `make grt` routes globally with the clock trunk on M6 and M7, repairs slew to 75% of the limit and func hold, then repairs shift-mode hold on the same routes with the shift constraints (`flow/shift_hold.tcl`, 10 ps margin) |
-| `make eco` | the scripted ECO stage on the routed database, into the `eco` flow variant: one round of `flow/eco.tcl` at 12 threads that judges both modes at SS and FF on the extracted layout, then, only where that layout shows a need, drives late clock leaves from one level up, splits nets near the slew limit, chains shift-mode hold misses and repairs func hold, and routes in detail only the nets it changed and those whose low-layer wires cross the changed cells, freeing the nets around any marker left for up to two more passes; when the router finds a pin without an access point (DRT-1231), `scripts/eco_round.sh` starts the round again in a new session with the wires around that pin's cell freed too, twice at most, and then routes every signal net again (`ECO_ROUND='ECO_REPAIR=hold ECO_REROUTE=all'` does that from the start, as release 1.0 did in each of its two rounds) |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage into `build/flow`; each restarts from the stage whose inputs changed; the tree stage reorders each scan chain by leaf arrival (`SCAN_REORDER=1`); `make grt` renames the nets that share a name with an instance, routes globally with the clock trunk on M6 and M7, repairs slew to 75% of the limit and func hold, then repairs hold on the same routes, read with pin access, by endpoint class with the margins of `flow/hold_margins.mk` (`flow/shift_hold.tcl`; shift mode 10 ps, ports 16 ps); `make route` routes in detail at 12 threads (`ROUTE_CORES`) |
+| `make eco` | the scripted ECO stage on the routed database, into the `eco` flow variant: one round of `flow/eco.tcl` at 12 threads that judges both modes at SS and FF on the extracted layout, then, only where that layout shows a need, drives late clock leaves from one level up, splits nets near the slew limit, chains shift-mode hold misses under 4 ps and repairs func hold under 6 ps to 6 ps (a layout above both is copied unchanged), and routes in detail only the nets it changed and those whose low-layer wires cross the changed cells, freeing the nets around any marker left for up to two more passes; when the router finds a pin without an access point (DRT-1231), `scripts/eco_round.sh` starts the round again in a new session with the wires around that pin's cell freed too, twice at most, and then routes every signal net again (`ECO_ROUND='ECO_REPAIR=hold ECO_REROUTE=all'` does that from the start, as release 1.0 did in each of its two rounds) |
 | `make views VARIANT=eco` | the hand-off views into `build/views`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of both modes, each read back; `views-check` compares the SS Liberty with the layout at the DFE and AHB ports, and `views-check-bad` is its bad-input run |
 | `make picture VARIANT=eco` | the unit picture `runs/layout_units.png` from the final database |
 | `make signoff` | every level from a clean checkout to GDS and the ECO stage, then `signoff run` whole on the `eco` variant and the checks below on its layout (`scripts/signoff.sh`); 5 h 54 min for the release run (`SIGNOFF_RELEASE=1` adds `--release`), with a 42.3 GB peak in the ECO stage's routing |
@@ -116,6 +116,7 @@ needs and does not ship; only its SIGNOFF PASS counts as signed off.
 | `make converter-lanes` | the per-lane table of all 58 converter lanes at SS and FF; `converter-lanes-bad` is its bad-input run |
 | `make clock-tree-report` | core_clk insertion delay and skew at SS, and the leaves with a register more than 40 ps after the mean arrival; `GLOBAL_ROUTE=1` takes the parasitics from the routes stored in a globally routed database; `clock-tree-report-bad` is its bad-input run |
 | `make shift-endpoints SHIFT_DB=...` | in shift mode at SS and FF, the scan flops that OpenSTA clocks from `scan_clk` and the timed hold endpoints (D and SI), with the constraints as handed off; fails unless every scan flop is clocked with its scan input timed; `shift-endpoints-bad` holds `scan_en` at 1 and must see it fail |
+| `make hold-step` | the hold step per endpoint from the global routes of `HOLD_STEP_BEFORE` (read with pin access) to the extracted `HOLD_STEP_AFTER`, in both modes at SS and FF, by endpoint class (`scripts/hold_endpoints.tcl`, `scripts/hold_step.py`); a measurement, with no verdict |
 | `make hold-causes HOLD_DB=...` | every hold buffer of a database by the endpoints it serves: ports, scan links, crossings, SRAM inputs, functional paths, with the longest chains; `hold-causes-bad` must see it fail on a copy without hold buffers |
 | `make vt-share VT_DB=...` | utilization and the SLVT share, with its bad-input run |
 | `make model-check` | checks the reference model's rotations against exact sine and cosine |
