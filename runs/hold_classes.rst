@@ -463,3 +463,38 @@ repair that had read the routes without pin access. Why the global routes put th
 later than extraction does was not found; a single class margin for ports would have to be about 45 ps to cover it.
 In func mode the steps are close to the first build's, and a few SRAM, scan and data inputs came out under 6 ps
 (worst +1.7 ps); the ECO repairs those.
+
+The ECO round on the second build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/signoff.sh`` in the clone (``make final`` up to date, then ``make eco``, then ``signoff run`` whole without
+``--release``), with the ECO's floors of commit 64b0d32. The round drove no clock leaf, split no net and took no
+stage off the ADC mux's delay chain (ADC lane flops 27.4 ps before the mean ``scan_clk`` arrival at SS, 42.1 ps at
+FF). It chained the 47 shift-mode inputs under 4 ps at SS, repaired func hold under 6 ps, and added 81 cells; it
+freed the wires of 1,515 more nets that cross the changed cells, 1,649 in all.
+
+- Start 0: detailed-route passes of 1,971 and 673 violations, then ``DRT-1231`` in the third pass on
+  ``u_bridge/memory_read_data[0]$_DFFE_PP_/SE``, a pin of a cell that the round had not changed, 45 min 33 s into the
+  round, at a 42.4 GB peak. ``flow/eco.tcl`` wrote the pin to its list and ended with status 3.
+- Start 1: ``scripts/eco_round.sh`` started the round again in a new session, with the input's parasitics given and
+  the input not judged again; it made the same 81 cells, freed the nets around the listed pin's cell as well (1,827
+  nets in all) and began routing at 08:12 UTC.
+
+This is the first time that the new-session restart ran on a real layout. The session had to land while start 1 was
+in its first routing passes, so its markers, the ECO's judgement of its result and the sign-off verdict are not
+known, and no figure of a routed ECO layout of this build is recorded.
+
+What is left
+------------
+
+- The base layout still needs post-route edits: func hold came out under 6 ps at FF on a few SRAM, scan and data
+  inputs (worst +1.7 ps), and 38 AHB inputs and one synchronizer missed shift-mode hold at SS by up to 16.6 ps,
+  from a step of the mean ``scan_clk`` arrival whose cause is not found.
+- The step measurements of both builds rest on one global-route database each; the margins were set on the first.
+- Hold buffers: 1,921 after the tree stage and 2,183 at global route on the second build, against 3,353 in release
+  1.0 after its ECO and 3,730 at global route in the stitch-order working run; not halved.
+- core_clk: on the second build's ``4_cts.odb`` (M6 estimate) the mean register arrival was 291.7 ps, insertion
+  334.2 ps and skew 62.7 ps at SS, against 296.9, 341.6 and 60.7 ps on its global routes with pin access; the DFE port
+  leaf ``dfe_port_clock_1`` had a register 42.0 ps after the mean at the estimate. The port-register offsets of
+  sign-off were not measured on either build.
+- Whether detailed routing repeats at 12 threads is not shown.
