@@ -475,7 +475,7 @@ freed the wires of 1,515 more nets that cross the changed cells, 1,649 in all.
 
 - Start 0: detailed-route passes of 1,971 and 673 violations, then ``DRT-1231`` in the third pass on
   ``u_bridge/memory_read_data[0]$_DFFE_PP_/SE``, a pin of a cell that the round had not changed, 45 min 33 s into the
-  round, at a 42.4 GB peak. ``flow/eco.tcl`` wrote the pin to its list and ended with status 3.
+  round, with at most 42.4 GB in use on the machine. ``flow/eco.tcl`` wrote the pin to its list and ended with status 3.
 - Start 1: ``scripts/eco_round.sh`` started the round again in a new session, with the input's parasitics given and
   the input not judged again; it made the same 81 cells, freed the nets around the listed pin's cell as well (1,827
   nets in all) and began routing at 08:12 UTC.

@@ -208,3 +208,13 @@ against the forwarded ``dac_fclk``, read as failing there until the tree and the
      - 0 router violations after 7 passes, 52 min 3 s
      - 2,239 hold buffers at global route
      - Hold by endpoint class before detailed routing
+   * - second build (fixes and class margins), separate clone
+     - a96ba85
+     - routed in detail at 12 threads; the ECO's first start stopped with DRT-1231, its restart was routing at landing; no sign-off
+     - core_clk +8.6 at global route; func +1.8 at SS, +2.4 at FF (extracted base, DAC lanes in)
+     - 0
+     - func +1.9 at SS, +1.7 at FF; shift −16.6 at SS (38 AHB inputs), +1.7 at FF (extracted base)
+     - 0
+     - base 0 router violations after 6 passes, 53 min 9 s
+     - 2,183 hold buffers at global route
+     - Hold by endpoint class before detailed routing

@@ -40,6 +40,12 @@ cell, and a second invocation with the router restarted in the same session ende
 run, from a clean clone of commit b68c844 on a machine of the same kind started anew, rebuilt that base layout byte
 for byte at every stage, in 4 h 40 min against 1 h 48 min; the ECO of commit c4b4046 was then run on it with the
 known pin's surroundings freed from the first pass, and its first routing pass left 3,454 violations (3,300 in the first run) before it was stopped for lack of time ([Release 1.1 runs](runs/release_1_1.rst)).
+Two working builds in this checkout and a copy of it then found two faults in how the flow read its own parasitics:
+stored global routes read back without pin access left about a quarter of the load pins unconnected, and eleven
+clock nets named like their buffers lost their extracted nodes in OpenSTA. Both are fixed, the scan chains are in
+clock order, clock wires are estimated as M6, detailed routing runs at 12 threads, and global route repairs hold by
+endpoint class with margins from the measured step; the second build's base layout still needed ECO edits, and its
+ECO was routing when the session landed ([Hold by endpoint class before detailed routing](runs/hold_classes.rst)).
 Release 1.1 is not made, and no figure in the table below comes from the 1.1 flow.
 
 ## Targets and results
@@ -216,6 +222,11 @@ It would matter only for a core reset shorter than 14 cycles.
   for func hold), routed 2,785 of 119,849 nets again in 34 min to 0 markers, and took 43 min in all; with only the
   first two kinds of net, the router stopped in its third pass with DRT-1231 on a pin of an untouched cell beside a
   new one. Release 1.0 routed every signal net twice, about 1 h 25 min a round.
+- The base layout of the 1.1 flow still misses the release floors after detailed routing: on the second working
+  build 38 AHB inputs missed shift-mode hold at SS by up to 16.6 ps, from a step of the mean `scan_clk` arrival
+  between global routes and extraction whose cause is not found, and a few func inputs came out under 6 ps at FF.
+  The ECO's new-session restart after DRT-1231 ran once on a real layout and had not finished at landing
+  ([Hold by endpoint class before detailed routing](runs/hold_classes.rst)).
 - Hold buffers are not halved in the flow. The tree stage adds 2,646 (release 1.0: 2,847), the shift-mode repair
   after it 621, and global route 463 in the working run; the scan links are the largest class (1,641 after the
   tree), because the chains are stitched by place before the tree and a link between two leaves inherits their
@@ -224,10 +235,10 @@ It would matter only for a core reset shorter than 14 cycles.
   and the global-route database held 2,239 hold buffers against 3,730. It is off until a build with it has been
   routed in detail and signed off ([Closure before detailed routing](runs/preroute_closure.rst), section After the
   working run).
-- The clock arrivals at the placement estimate and on the global routes differ by about 100 ps at SS now that the
-  trunk is on M6 and M7 (mean register arrival 653 ps against 545 ps in shift mode), so the shift clock balance and
-  the DFE port leaves, set at the placement estimate, move at global route; an estimate with M6 wire for every clock
-  net was tried in a separate build and did not close that gap.
+- The gap of about 100 ps between the placement estimate and the global routes came mostly from reading the routes
+  without pin access; with access and the M6 estimate the second build's mean core_clk arrival was 291.7 ps at the
+  estimate and 296.9 ps on its global routes. The port-register offsets at sign-off were not measured on the new
+  builds.
 - `dfe_tx_data` still takes 195 hold buffers (6 to 7 a lane) at the tree stage, down from 287.
 - CI takes 31 min 32 s in a clean clone (commit 326d137), and 32 min 30 s in the CI run on a clean checkout of
   commit b656cec, not the 20 minutes aimed at. Synthesis and placement
