@@ -232,9 +232,9 @@ It would matter only for a core reset shorter than 14 cycles.
   tree), because the chains are stitched by place before the tree and a link between two leaves inherits their
   skew. `flow/scan_reorder.tcl` reorders each chain by leaf arrival in the tree stage (`SCAN_REORDER=1`): in a trial
   build from the same placement it cut the tree stage's hold buffers from 2,646 to 1,336 for 0.2% more placed wire,
-  and the global-route database held 2,239 hold buffers against 3,730. It is off until a build with it has been
-  routed in detail and signed off ([Closure before detailed routing](runs/preroute_closure.rst), section After the
-  working run).
+  and the global-route database held 2,239 hold buffers against 3,730. It is on in the flow since commit 57b5197;
+  the second working build had 1,921 hold buffers after the tree stage and 2,183 at global route, against 3,353 in
+  release 1.0 ([Hold by endpoint class before detailed routing](runs/hold_classes.rst)).
 - The gap of about 100 ps between the placement estimate and the global routes came mostly from reading the routes
   without pin access; with access and the M6 estimate the second build's mean core_clk arrival was 291.7 ps at the
   estimate and 296.9 ps on its global routes. The port-register offsets at sign-off were not measured on the new
