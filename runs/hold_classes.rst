@@ -478,10 +478,12 @@ freed the wires of 1,515 more nets that cross the changed cells, 1,649 in all.
   round, with at most 42.4 GB in use on the machine. ``flow/eco.tcl`` wrote the pin to its list and ended with status 3.
 - Start 1: ``scripts/eco_round.sh`` started the round again in a new session, with the input's parasitics given and
   the input not judged again; it made the same 81 cells, freed the nets around the listed pin's cell as well (1,827
-  nets in all) and began routing at 08:12 UTC; its first pass left 2,188 violations (start 0: 1,971).
+  nets in all) and began routing at 08:12 UTC. Its passes left 2,188 and 683 violations, and the third stopped with ``DRT-1231`` on
+  another untouched cell's pin, ``u_tones/u_tone1_rotate_b/rotation_stage[2].angle_path.stage_residual[20]$_DFF_P_/D``,
+  so the restart mechanism worked as written but freeing each found pin's surroundings did not converge in two starts.
+- Start 2 (the last before the fall-back that routes every signal net again) was about to begin when the session landed.
 
-This is the first time that the new-session restart ran on a real layout. The session had to land while start 1 was
-in its first routing passes, so its markers, the ECO's judgement of its result and the sign-off verdict are not
+This is the first time that the new-session restart ran on a real layout. The session had to land as start 2 began, so the round's markers, the ECO's judgement of its result and the sign-off verdict are not
 known, and no figure of a routed ECO layout of this build is recorded.
 
 What is left
