@@ -320,8 +320,8 @@ final: route
 # The round reads the base variant's filled database and its extracted parasitics, and judges both modes at SS and
 # FF before and after. It drives late core_clk leaves from one level up, splits nets near the slew limit, puts delay
 # chains ahead of shift-mode hold misses and repairs func hold, each only where the extracted layout shows a need.
-# It then routes in detail only the nets that it changed and those whose low-layer wires cross the changed cells,
-# around the kept wiring, and frees the nets around any marker left for up to two more passes. When the router finds
+# With ECO_REROUTE=near it routes in detail only the nets that it changed and those whose low-layer wires cross the
+# changed cells, around the kept wiring, and frees the nets around any marker left for up to two more passes. When the router finds
 # a pin without an access point (DRT-1231), scripts/eco_round.sh starts the round again in a new session with the
 # wires around that pin's cell freed too, twice at most, and then routes every signal net again. Its 6_1_fill.odb goes
 # to the flow's final report and GDS steps, which write the variant's 6_final.odb and 6_final.gds. With nothing to
@@ -333,7 +333,12 @@ final: route
 
 # The round edits only what falls under the release floors: func hold under 6 ps (ECO_HOLD_MARGIN, repaired to it) and
 # shift-mode hold under 4 ps (ECO_SHIFT_HOLD_SELECT_PS, chained to 12 ps); a base layout above both is copied unchanged
-ECO_ROUND ?= ECO_REPAIR=hold ECO_REROUTE=near ECO_HOLD_MARGIN=6 ECO_SHIFT_HOLD_SELECT_PS=4
+# and nothing is routed again. Where it edits, it routes every signal net again from its guides (ECO_REROUTE=all), as
+# release 1.0 did: the round that routes only the changed nets and their neighbours (ECO_REROUTE=near) stopped with
+# DRT-1231 on untouched pins in every start on the layouts of the 1.1 flow (both release 1.1 runs and both starts on
+# the second build with scan chains in clock order), about 45 minutes into each, and 1.0's changed-nets-only round left
+# 404 markers (run records "Release 1.1 runs", "Hold by endpoint class before detailed routing" and "ECO on the closure layout").
+ECO_ROUND ?= ECO_REPAIR=hold ECO_REROUTE=all ECO_HOLD_MARGIN=6 ECO_SHIFT_HOLD_SELECT_PS=4
 
 # The round runs at a thread count of its own, since the detailed router's result follows it
 ECO_CORES ?= 12

@@ -132,7 +132,7 @@ proc repair_class {class margin setup_margin} {
 }
 if {[info exists ::env(CLASS_HOLD_MARGINS)]} {
     foreach {class margin} $::env(CLASS_HOLD_MARGINS) {
-        if {$class ni {port sram scan crossing data} || ![string is double -strict $margin]} {
+        if {$class ni {hclk_entry port sram scan crossing data} || ![string is double -strict $margin]} {
             utl::error FLW 958 "CLASS_HOLD_MARGINS holds '$class $margin', not a class and a margin in ps"
         }
         if {$margin > $hold_margin} {

@@ -14,7 +14,7 @@ import argparse
 import statistics
 import sys
 
-CLASSES = ("port", "sram", "scan", "crossing", "data")
+CLASSES = ("hclk_entry", "port", "sram", "scan", "crossing", "data")
 
 
 def read_table(path):
