@@ -93,7 +93,8 @@ TIMING_DB ?= $(FLOW_RESULTS)/4_cts.odb
 cts: place $(FLOW_RESULTS)/4_cts.odb
 
 # The tree stage ends in 4_1_cts.odb; the forwarding path is sized on it into 4_cts.odb, which global routing reads
-$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl flow/config.mk \
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl \
+		flow/scan_guard.tcl flow/config.mk \
 		$(SDC) constraints/func.sdc
 	$(ORFS) clean_cts
 	$(STAGE_ORFS) cts
@@ -411,3 +412,12 @@ scan-shift-bad:
 		exit 1; \
 	fi
 	@echo "scan-shift-bad: the simulation rejected the broken chain, as it must"
+
+# The scan reorder's check of functional connections, on a placed database whose scan outputs are still driven as
+# the stitch left them: pass only if it stops when a buffer that drives a scan output and a functional load is moved
+.PHONY: scan-guard-bad
+SCAN_GUARD_DB ?= $(FLOW_RESULTS)/3_place.odb
+
+scan-guard-bad:
+	FLOW_DIR=$(PROJECT_DIR)/flow PROJECT_DIR=$(PROJECT_DIR) SOURCE_DB=$(SCAN_GUARD_DB) \
+		$(OPENROAD) tests/cases/scan_guard_bad.tcl

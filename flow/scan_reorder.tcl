@@ -6,6 +6,8 @@
 
 set block [ord::get_db_block]
 
+source $::env(FLOW_DIR)/scan_guard.tcl
+
 # Return the flops of a chain from its scan input to its scan output, and the buffers on its links
 proc trace_chain {block index} {
     set net [[$block findBTerm "scan_out\[$index\]"] getNet]
@@ -54,6 +56,8 @@ proc clock_arrival {inst} {
 set ::scan_reorder_window [expr {[info exists ::env(SCAN_REORDER_WINDOW_PS)] ? $::env(SCAN_REORDER_WINDOW_PS) : 10.0}]
 set moved_links 0
 set removed_buffers 0
+set removed_names {}
+set functional_before [functional_drivers $block]
 for {set index 0} {$index < 16} {incr index} {
     lassign [trace_chain $block $index] members buffers
     set count [llength $members]
@@ -186,8 +190,11 @@ for {set index 0} {$index < 16} {incr index} {
         set previous [[$inst findITerm QN] getNet]
     }
 
-    # Drive the scan output from the new last flop, through the port's output buffer if it has one
-    if {[regexp {^BUF} [[$output_driver getMaster] getName]]} {
+    # Drive the scan output from the new last flop, through the port's output buffer if it drives the port alone
+    # A buffer that the flow put on the old last flop's output may also drive that flop's functional loads; its input
+    # stays, and the port alone moves to the new last flop, where flow/test_clocks.tcl buffers it.
+    set output_net [$output_bterm getNet]
+    if {[regexp {^BUF} [[$output_driver getMaster] getName]] && [llength [$output_net getITerms]] == 1} {
         set output_input [$output_driver findITerm A]
         if {[$output_input getNet] != $previous} {
             $output_input disconnect
@@ -211,6 +218,7 @@ for {set index 0} {$index < 16} {incr index} {
                 continue
             }
             lappend removed $buffer
+            lappend removed_names [$buffer getName]
             odb::dbInst_destroy $buffer
             if {$out_net != "NULL"} {
                 odb::dbNet_destroy $out_net
@@ -227,3 +235,4 @@ for {set index 0} {$index < 16} {incr index} {
     incr moved_links $changed
 }
 puts "scan_reorder: $moved_links links changed, $removed_buffers link buffers removed"
+check_functional_drivers $block $functional_before $removed_names

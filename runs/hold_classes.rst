@@ -486,6 +486,41 @@ freed the wires of 1,515 more nets that cross the changed cells, 1,649 in all.
 This is the first time that the new-session restart ran on a real layout. The session had to land as start 2 began, so the round's markers, the ECO's judgement of its result and the sign-off verdict are not
 known, and no figure of a routed ECO layout of this build is recorded.
 
+Margins and ECO routing for the release run
+-------------------------------------------
+
+Commit 0bdaf4d sets the margins from both builds' steps and changes the ECO's routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Class margins at global route
+     - Why
+   * - shift
+     - ``hclk_entry`` 48 ps, ports 16 ps, the rest 10 ps
+     - ``hclk_entry`` is a new class of ``flow/hold_classes.tcl``: an endpoint on a register of the ``hclk`` tree
+       whose path starts at an input port or on another tree. On the second build these lost up to 38.5 ps at SS
+       (median 31.4 ps), since their budgets count from the mean ``scan_clk`` arrival, which fell 31 ps more than
+       their own clock; 38.5 ps of step above the ECO's 4 ps floor, and some room, is 48 ps. The other ports keep
+       16 ps: a single margin for every port would have put some 30 ps more of hold buffers on the DFE inputs, whose
+       func setup at SS was +8.6 ps at global route through 12 hold buffers.
+   * - func
+     - SRAM inputs 17 ps, register inputs (``data``) 14 ps, the rest 10 ps
+     - SRAM inputs lost up to 10.4 ps at FF on the second build (+1.7 ps extracted), register inputs up to 13.6 ps
+       (+5.3 and +6.0 ps extracted on the two builds). Scan inputs stay at 10 ps (worst step 13.4 ps, extracted +4.8
+       and +7.2 ps): a higher margin would lift thousands of chain links for a few.
+
+The cause of the ``scan_clk`` step was not found, so the 48 ps margin answers a measured step, not its cause.
+
+Where the ECO edits, it now routes every signal net again from its guides (``ECO_REROUTE=all``), keeping the
+unchanged clock and don't-touch nets, as release 1.0 did. The round that routes only the changed nets and their
+neighbours stopped with ``DRT-1231`` on an untouched pin on every layout of the 1.1 flow that it was run on: in the
+first release 1.1 run, in that run's marker retry, and in both new-session starts on the second build, each time in
+the router's third pass, some 45 minutes in (run record "Release 1.1 runs" and above). In a session of six hours a
+start that fails costs about as much as the full route it tries to spare. A base
+layout above the ECO's floors is still copied unchanged, with nothing routed again.
+
 What is left
 ------------
 

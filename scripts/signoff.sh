@@ -6,11 +6,17 @@ cd "$(dirname "$0")/.."
 
 threads=${NUM_CORES:-8}
 signoff_jobs=${SIGNOFF_JOBS:-12}
-# SIGNOFF_RELEASE=1 holds the whole run to the release bars (--release) and writes its figures to runs/signoff.csv
-# (--record), which is the record that later runs are compared with
+# SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv (--record), the record that later runs and releases
+# are compared with; SIGNOFF_RELEASE=1 holds the whole run to the release bars (--release). The sign-off command takes
+# the two only in runs of their own, so a release records first, commits the file and then runs with SIGNOFF_RELEASE=1.
 release=""
-if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
-    release="--release --record"
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ] && [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    echo "signoff: SIGNOFF_RELEASE and SIGNOFF_RECORD go in runs of their own"
+    exit 2
+elif [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+    release="--release"
+elif [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+    release="--record"
 fi
 variant=${VARIANT:-eco}
 results=build/flow/results/asap7/malatya_bist/${variant}
@@ -63,6 +69,7 @@ step model make model-check
 step fourstate make fourstate
 step scan-shift make scan-shift SCAN_DB="${final_db}"
 step scan-shift-bad make scan-shift-bad SCAN_DB="${final_db}"
+step scan-guard-bad make scan-guard-bad
 step converter-lanes make converter-lanes LANES_DB="${final_db}" EXTRACT=0 SPEF="${final_spef}" NUM_CORES="${threads}"
 step converter-lanes-bad make converter-lanes-bad LANES_DB="${final_db}" EXTRACT=0 SPEF="${final_spef}" NUM_CORES="${threads}"
 step clock-tree make clock-tree-report TIMING_DB="${final_db}" SPEF="${final_spef}" NUM_CORES="${threads}"
