@@ -245,3 +245,105 @@ Run times of the second run
    * - ECO round from commit c4b4046, seeded, to its stop in the second routing pass
      - about 1 h 20 min, not finished
      - about 41 GB (the router's own figure)
+
+Third run
+---------
+
+A clean clone of commit 0bdaf4d, with an empty ``build`` linked to a folder under ``/var/cache``, ran ``make signoff
+SIGNOFF_RELEASE=1`` from 09:36 UTC on 28 December 2026, on a machine of the same kind with nothing else heavy beside
+it. This commit puts the scan chains in clock order (``SCAN_REORDER=1``), sets the global-route hold margins by
+endpoint class and has the ECO route every net again only where it edits (record "Hold by endpoint class before
+detailed routing"). The run ended in 2 h 44 min 42 s with a largest resident set of 39.2 GB.
+
+.. list-table:: Base variant (MD5, first eight hex digits)
+   :header-rows: 1
+
+   * - Database
+     - Third run
+   * - ``1_synth.odb``, ``2_floorplan.odb``, ``3_place.odb``
+     - ``fe83c1c6``, ``d1a6231b``, ``ef59866e`` (equal to the first two runs)
+   * - ``4_1_cts.odb``, ``4_cts.odb``
+     - ``ecd1dc35``, ``f3b1fb89`` (equal to the second working build with chains in clock order)
+   * - ``5_1_grt.odb``, ``5_2_route.odb``, ``6_final.odb``
+     - ``2df5d3f3``, ``72123fa4``, ``5e89bb0d``
+
+The tree stage added 1,211 func and 710 shift-mode hold buffers; global route's repairs added 131 (flow), 76 (func
+SRAM and register inputs) and 264 (shift mode: 103 at 10 ps, 15 on ports, 146 on 56 ``hclk_entry`` endpoints), 2,392
+in all against release 1.0's 3,353. Detailed routing at 12 threads took 51 min 22 s with five passes (26,073, 2,044,
+978, 13 and 0 violations) and a 38.3 GB peak in the router's own figure; the machine's used memory peaked at 38.8 GB
+of 47 GB. The ECO judged the extracted base layout:
+
+.. code-block:: text
+
+   eco: before slow func  setup WNS      1.8 ps TNS        0.0 ps, hold WNS      1.9 ps TNS        0.0 ps
+   eco: before fast func  setup WNS      2.4 ps TNS        0.0 ps, hold WNS      7.5 ps TNS        0.0 ps
+   eco: before slow shift setup WNS    775.2 ps TNS        0.0 ps, hold WNS      6.6 ps TNS        0.0 ps
+   eco: before fast shift setup WNS    844.8 ps TNS        0.0 ps, hold WNS      7.5 ps TNS        0.0 ps
+   eco: 0 cells added, 0 resized, 0 moved, 0 removed, 0 nets rerouted
+
+Nothing fell under the round's floors (func hold 6 ps at FF, shift hold 4 ps), so it edited nothing and routed
+nothing again; the ``eco`` variant's ``6_final.def`` and ``6_final.v`` equal the base variant's byte for byte. Every
+signal net was routed in detail once. The project's checks on the layout passed: scan shift through all 16 chains and
+its bad input, the four-state reset, the converter-lane table at SS and FF, the clock-tree report (318.3 ps insertion
+delay, 55.5 ps skew at SS), the SLVT share (13.09%, utilization 53.36%), each with its bad input.
+
+The sign-off step stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in
+a run of your own``: signoff 1.6d takes ``--record`` and ``--release`` only in separate runs. A run with ``--record``
+alone on the same layout (``build/signoff-record``) then failed:
+
+.. code-block:: text
+
+   FAIL  rtl          fail outputs: 1 of 94 outputs differ from the RTL: dfe_rx_data[10]
+                      fail registers: 21 of 11140 registers' next states differ from the RTL: bin[0].u_bin.u_rotate_b...
+   FAIL  gatesim      final/test=workload, mission, capture: BENCH FAIL
+   SIGNOFF FAIL malatya_bist (not signed off): 22 passed; failed: gatesim, equiv, rtl, power, ir
+
+The cause is the scan reorder. At placement, the flow's repair had put one buffer on the output of the last flop of
+chains 5, 11 and 15 that drove both ``scan_out`` and a functional load (for chain 5, ``wire7521`` drove ``scan_out[5]``
+and the buffer ahead of ``dfe_rx_data[10]``). The reorder moved that buffer's input onto the new last flop, which cut
+the functional load from its flop. The scan-shift simulation could not see it, since the chains themselves were
+right. Commit fb01a63 leaves such a buffer in place and moves the port alone, and the reorder now compares the driver
+of every functional pin and port before and after (530,527 pins on this placement) and stops on any change; ``make
+scan-guard-bad`` shows that the comparison stops on the old edit. Every other sign-off check passed on the layout,
+among them timing, DRC, LVS, routing, clocks and the macros. In the clocks check the ``core_clk`` port registers lay
+39.5, 36.6 and 36.1 ps from the tree's mean at SS, TT and FF (``u_bridge/capture_target[0]`` each time; limit 50 ps,
+aim 40 ps). The third run therefore gives no release.
+
+What the three other clock trees did
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/clock_step.tcl`` (commit fb01a63) gives each tree's mean register arrival in shift mode at SS, early, on
+the third run's tree database with the placement estimate, on its global-route database with the routes'
+parasitics, and on its extracted final layout:
+
+.. list-table:: Shift mode, SS, early arrivals in ps
+   :header-rows: 1
+
+   * - Point
+     - Placement estimate
+     - Global routes
+     - Extracted
+   * - ``core_clk`` mux output / registers (10,333 pins)
+     - 364.7 / 600.0
+     - 335.8 / 503.9
+     - 304.1 / 524.2
+   * - ``adc_fclk`` mux output / registers (520)
+     - 500.4 / 613.3
+     - 470.3 / 557.3
+     - 430.3 / 537.2
+   * - ``hclk`` mux output / registers (93)
+     - 557.8 / 611.8
+     - 526.5 / 571.5
+     - 511.5 / 564.3
+   * - mean ``scan_clk`` arrival of the port budgets
+     - 643.2
+     - 543.1
+     - 564.0
+
+From global routes to extraction the path from ``scan_clk`` to the muxes gets faster (by 31.7 ps to the core mux,
+15.0 ps to the ``hclk`` mux, whose path is mostly the shift-mode delay buffers of ``flow/test_clocks.tcl``), while the
+core tree below its mux gets 52 ps slower (168.1 ps on the routes, 220.1 ps extracted). The budgets' reference moves
+20.9 ps later, and the ``hclk`` registers 7.2 ps earlier: 28 ps of step, the loss that the ``hclk_entry`` class
+margin of 48 ps answers. So the global routes understate the core tree's wires and overstate the long wire ahead of
+the muxes; the placement estimate overstates both. Which of the routes' layer, vias or the buffers' loads is wrong
+was not taken further.
