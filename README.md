@@ -112,10 +112,11 @@ needs and does not ship; only its SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: model self-check, four-state reset simulation, sign-off's function checks (bench, coverage, mutants) beside the flow through placement, then the floorplan check and its bad-input run, utilization and the SLVT share, and `signoff run --early` on the placed database side by side; 31 min 32 s in a clean clone of commit 326d137 with the machine otherwise idle (9 passed), of which 29 min in synthesis and placement at 8 threads; over the 20 minutes aimed at |
 | `tb/run.sh` | builds the testbench with Verilator and runs every run; `--bad`, `--bad-dac` and `--bad-dwell` are its bad-input runs |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage into `build/flow`; each restarts from the stage whose inputs changed; the tree stage reorders each scan chain by leaf arrival (`SCAN_REORDER=1`); `make grt` renames the nets that share a name with an instance, routes globally with the clock trunk on M6 and M7, repairs slew to 75% of the limit and func hold, then repairs hold on the same routes, read with pin access, by endpoint class with the margins of `flow/hold_margins.mk` (`flow/shift_hold.tcl`; shift mode 10 ps, ports 16 ps); `make route` routes in detail at 12 threads (`ROUTE_CORES`) |
-| `make eco` | the scripted ECO stage on the routed database, into the `eco` flow variant: one round of `flow/eco.tcl` at 12 threads that judges both modes at SS and FF on the extracted layout, then, only where that layout shows a need, drives late clock leaves from one level up, splits nets near the slew limit, chains shift-mode hold misses under 4 ps and repairs func hold under 6 ps to 6 ps (a layout above both is copied unchanged), and routes in detail only the nets it changed and those whose low-layer wires cross the changed cells, freeing the nets around any marker left for up to two more passes; when the router finds a pin without an access point (DRT-1231), `scripts/eco_round.sh` starts the round again in a new session with the wires around that pin's cell freed too, twice at most, and then routes every signal net again (`ECO_ROUND='ECO_REPAIR=hold ECO_REROUTE=all'` does that from the start, as release 1.0 did in each of its two rounds) |
+| `make eco` | the scripted ECO stage on the routed database, into the `eco` flow variant: one round of `flow/eco.tcl` at 12 threads that judges both modes at SS and FF on the extracted layout, then, only where that layout shows a need, drives late clock leaves from one level up, splits nets near the slew limit, chains shift-mode hold misses under 4 ps and repairs func hold under 6 ps to 6 ps; a layout above both is copied unchanged with nothing routed again, and where the round edits it routes every signal net again from its guides (`ECO_REROUTE=all`), keeping the unchanged clock and don't-touch nets. `ECO_ROUND='ECO_REPAIR=hold ECO_REROUTE=near'` routes only the changed nets and their neighbours instead, restarting in a new session after DRT-1231 (`scripts/eco_round.sh`); it stopped with DRT-1231 on every 1.1 layout that it was run on (run record "Release 1.1 runs") |
 | `make views VARIANT=eco` | the hand-off views into `build/views`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of both modes, each read back; `views-check` compares the SS Liberty with the layout at the DFE and AHB ports, and `views-check-bad` is its bad-input run |
 | `make picture VARIANT=eco` | the unit picture `runs/layout_units.png` from the final database |
-| `make signoff` | every level from a clean checkout to GDS and the ECO stage, then `signoff run` whole on the `eco` variant and the checks below on its layout (`scripts/signoff.sh`); 5 h 54 min for the release run (`SIGNOFF_RELEASE=1` adds `--release`), with a 42.3 GB peak in the ECO stage's routing |
+| `make signoff` | every level from a clean checkout to GDS and the ECO stage, then `signoff run` whole on the `eco` variant and the checks below on its layout (`scripts/signoff.sh`); `SIGNOFF_RECORD=1` adds `--record`, which writes `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` adds `--release`; the sign-off command takes the two only in runs of their own, so a release records first and commits the file |
+| `make scan-guard-bad` | the scan reorder's check that every functional pin and port keeps its driver (`flow/scan_guard.tcl`), run on a placed database with one scan output buffer moved the way the reorder of commit 0bdaf4d moved it; passes only if the check stops |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make fourstate` | four-state Icarus simulation: no control output is unknown after reset, with its bad input |
 | `make scan-shift SCAN_DB=...` | shifts a pattern through every scan chain of a database's netlist (Icarus) |
