@@ -332,14 +332,17 @@ final: route
 # ECO_REROUTE=all, which routes every signal net again from its guides as release 1.0 did.
 .PHONY: eco
 
-# The round edits only what falls under the release floors: func hold under 6 ps (ECO_HOLD_MARGIN, repaired to it) and
-# shift-mode hold under 4 ps (ECO_SHIFT_HOLD_SELECT_PS, chained to 12 ps); a base layout above both is copied unchanged
-# and nothing is routed again. Where it edits, it routes every signal net again from its guides (ECO_REROUTE=all), as
-# release 1.0 did: the round that routes only the changed nets and their neighbours (ECO_REROUTE=near) stopped with
-# DRT-1231 on untouched pins in every start on the layouts of the 1.1 flow (both release 1.1 runs and both starts on
-# the second build with scan chains in clock order), about 45 minutes into each, and 1.0's changed-nets-only round left
-# 404 markers (run records "Release 1.1 runs", "Hold by endpoint class before detailed routing" and "ECO on the closure layout").
-ECO_ROUND ?= ECO_REPAIR=hold ECO_REROUTE=all ECO_HOLD_MARGIN=6 ECO_SHIFT_HOLD_SELECT_PS=4
+# The round edits only what falls under the release floors: func hold under 5.5 ps (ECO_HOLD_MARGIN, repaired to it)
+# and shift-mode hold under 4 ps (ECO_SHIFT_HOLD_SELECT_PS, chained to 12 ps); a base layout above both is copied
+# unchanged and nothing is routed again. The func floor is release 1.0's func hold at FF: at 6 ps, the fourth release
+# 1.1 run's ECO added two hold buffers for endpoints at +5.9 ps and its route of every net left func and shift hold at
+# +3.4 ps at FF, where the base layout had +5.9 ps in sign-off (run record "Release 1.1 runs", section Fourth run).
+# Where it edits, it routes every signal net again from its guides (ECO_REROUTE=all), as release 1.0 did: the round
+# that routes only the changed nets and their neighbours (ECO_REROUTE=near) stopped with DRT-1231 on untouched pins in
+# every start on the layouts of the 1.1 flow (both release 1.1 runs and both starts on the second build with scan
+# chains in clock order), about 45 minutes into each, and 1.0's changed-nets-only round left 404 markers (run records
+# "Release 1.1 runs", "Hold by endpoint class before detailed routing" and "ECO on the closure layout").
+ECO_ROUND ?= ECO_REPAIR=hold ECO_REROUTE=all ECO_HOLD_MARGIN=5.5 ECO_SHIFT_HOLD_SELECT_PS=4
 
 # The round runs at a thread count of its own, since the detailed router's result follows it
 ECO_CORES ?= 12
