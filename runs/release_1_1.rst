@@ -347,3 +347,143 @@ core tree below its mux gets 52 ps slower (168.1 ps on the routes, 220.1 ps extr
 margin of 48 ps answers. So the global routes understate the core tree's wires and overstate the long wire ahead of
 the muxes; the placement estimate overstates both. Which of the routes' layer, vias or the buffers' loads is wrong
 was not taken further.
+
+Fourth run
+----------
+
+A clean clone of commit fb01a63 (the third run's flow with the scan reorder's fix and check) was made beside the
+third, with an empty ``build`` linked to a folder under ``/var/cache``, and ``make signoff SIGNOFF_RECORD=1`` was run
+in it from 14:53 UTC on 28 December 2026, with nothing else heavy beside it. It ended in 3 h 41 min 21 s, 13 steps
+passed and none failed, with a largest resident set of 42.1 GB (the ECO's route; the machine's used memory peaked at
+43.6 GB of 47 GB).
+
+.. list-table:: Databases (MD5, first eight hex digits)
+   :header-rows: 1
+
+   * - Database
+     - Fourth run
+   * - ``base/3_place.odb``
+     - ``ef59866e``, equal to the three earlier runs
+   * - ``base/4_1_cts.odb``, ``base/4_cts.odb``, ``base/5_1_grt.odb``
+     - ``2e0b688b``, ``9aad6a3a``, ``64d51b95``
+   * - ``base/5_2_route.odb``, ``base/6_final.odb``, ``eco/6_final.odb``
+     - ``27e6397a``, ``e1d419a9``, ``c343ccc0``
+
+The reorder changed 9,019 links and removed 3 link buffers, and its check found all 532,451 functional pins and
+ports on their drivers. Chains 5, 11 and 15 now end on the port buffers that ``flow/test_clocks.tcl`` adds.
+Detailed routing at 12 threads took 43 min 23 s, seven passes from 25,983 violations to 0, at a 39.5 GB peak.
+
+The ECO judged the extracted base layout at func setup +1.8 / +2.4 ps and hold +1.9 / +5.9 ps (SS / FF), and shift
+hold +8.5 / +5.9 ps. Two func endpoints lay under its 6 ps floor at FF, so it added two hold buffers and, as set
+since commit 0bdaf4d, routed every signal net again: 117,910 nets, six passes from 25,380 violations to 0, 54 min 53 s
+at a 41.1 GB peak, 1 h 16 min for the round. The full route cost hold elsewhere: the round's own judgement after it
+is func hold +1.9 / +3.4 ps and shift hold +8.6 / +3.4 ps at SS / FF, lower at FF than its input. Every signal net
+was thus routed in detail twice, and the round left the layout worse at FF than it found it.
+
+Sign-off of that run (``build/signoff-full``, ``--record``) gave ``SIGNOFF PASS malatya_bist: 27 passed``; the
+figures that it wrote are ``runs/signoff.csv`` of commit 96345a1. The clone was then brought to that commit, which
+changes no file that the flow or sign-off reads, and ``signoff run signoff/malatya_bist.toml -D variant=eco
+--release`` was run on the same layout (``build/signoff-release``); its verdict is under Release verdict below. The
+release step was run by hand, not by a second ``make signoff SIGNOFF_RELEASE=1``, since that would have run the ECO
+round and its full route again, about 1 h 20 min, with the session's time short.
+
+.. list-table:: Fourth run against release 1.0 (sign-off's slack, clocks and electrical checks, and the project's checks)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Fourth run
+     - Bar for 1.1
+   * - func setup at SS, outside the DAC lanes / DAC lanes
+     - +9.2 / +1.3 ps
+     - +21.0 / +1.8 ps
+     - met
+   * - func hold at SS / TT / FF
+     - +22.2 / +10.9 / +5.5 ps
+     - +1.9 (DAC lane output) / +12.0 / +3.4 ps
+     - FF ≥ +5.5 ps: missed by 2.1 ps
+   * - shift hold at SS / TT / FF
+     - +3.8 / +9.5 / +5.5 ps
+     - +5.3 / +15.0 / +3.4 ps
+     - ≥ +3.8 ps at every corner: missed by 0.4 ps at FF
+   * - worst data slew
+     - 0.3088 ns
+     - 0.2807 ns at SS
+     - ≤ 0.30 ns: met
+   * - ``core_clk`` port registers from the mean, SS / TT / FF
+     - 29.9 / 30.5 / 31.8 ps
+     - 41.2 / 38.5 / 38.1 ps
+     - within 40 ps: missed by 1.2 ps at SS
+   * - ``core_clk`` insertion delay and skew at SS (``make clock-tree-report``)
+     - 319.6 ps, 51.8 ps
+     - 319.9 ps, 56.5 ps
+     - limits 350 and 80 ps
+   * - converter lanes, SS (``make converter-lanes``)
+     - ADC −31.5 to +17.4 ps, DAC −29.6 to +8.7 ps
+     - ADC −34.4 to +14.6 ps, DAC −30.1 to +8.2 ps
+     - within ±40 ps
+   * - converter lanes, FF
+     - ADC −20.9 to +8.5 ps, DAC −14.1 to +7.9 ps
+     - ADC −23.3 to +6.9 ps, DAC −14.4 to +7.6 ps
+     - within ±40 ps
+   * - static IR drop, VSS / VDD
+     - 2.00 / 2.22%
+     - 1.96 / 2.22% at 143.7 mW
+     - limit 3%
+   * - SLVT share, utilization (``make vt-share``)
+     - 12.96%, 53.54%
+     - 13.09%, 53.36%
+     - SLVT ≤ 28%
+   * - scan flops clocked in shift mode in OpenSTA (``make shift-endpoints`` on ``eco/6_final.odb``, placement estimate)
+     - 10,942
+     - 10,942 of 10,942 at SS and FF
+     - every one: met
+   * - hold buffers at the tree stage / after global route / after the ECO (``make hold-causes``)
+     - 3,353 in all (2,847 + 506)
+     - 1,921 / 2,399 / 2,401
+     - half of 3,353 (1,677): missed
+
+By cause at the tree stage (placement estimate): ports 533, scan links 100, crossings 495, SRAM inputs 762,
+functional paths 31; the second run's tree stage, with chains in stitch order, had 1,641 on scan links. After the
+ECO: ports 713, scan links 120, crossings 581, SRAM inputs 933, functional paths 54. The project's own checks in the
+run all passed with their bad inputs: scan shift through every chain (longest 738 flops), the scan reorder's check,
+the four-state reset, the converter-lane table at SS and FF, the clock-tree report and the SLVT share.
+``runs/signoff_1_1_fourth.txt`` is the excerpt of the sign-off report.
+
+Release verdict of the fourth run's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/malatya_bist.toml -D variant=eco --release`` in the clone at commit 96345a1 gave, from 18:40 to
+18:58 UTC:
+
+.. code-block:: text
+
+   SIGNOFF PASS malatya_bist: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run's figures with ``runs/signoff.csv`` and passed. The layout gives away hold margin
+against release 1.0 at FF (func and shift +3.4 ps, see the table above), and its ``core_clk`` port registers lie
+41.2 ps from the mean at SS, so it is not taken as release 1.1. ``signoff run ... -D variant=base --only slack`` on
+the base layout of the same run (``build/signoff-base-slack``) gave every bar of the table met:
+
+.. list-table:: Base layout before the ECO, sign-off's slack check
+   :header-rows: 1
+
+   * - Mode
+     - SS
+     - TT
+     - FF
+   * - func setup, outside the DAC lanes / DAC lanes
+     - +20.0 / +1.8 ps
+     - +120.2 / +2.6 ps
+     - +175.2 / +2.4 ps
+   * - func hold, registers / DAC lanes
+     - +28.7 / +1.9 ps
+     - +16.2 / +12.0 ps
+     - +5.9 / +17.6 ps
+   * - shift hold
+     - +4.7 ps
+     - +15.1 ps
+     - +5.9 ps
+
+Commit d3b33fe therefore sets the ECO's func floor to release 1.0's +5.5 ps at FF, under which the base layout of this
+run needs no edit.

@@ -218,3 +218,23 @@ against the forwarded ``dac_fclk``, read as failing there until the tree and the
      - base 0 router violations after 6 passes, 53 min 9 s
      - 2,183 hold buffers at global route
      - Hold by endpoint class before detailed routing
+   * - release 1.1 third run, clean clone
+     - 0bdaf4d
+     - routed in detail once at 12 threads; the ECO edited nothing; sign-off FAIL (rtl, equiv, gatesim: the scan reorder cut three functional loads)
+     - func +1.8 at SS (DAC lanes), +19.8 outside them (sign-off)
+     - 0
+     - func +7.5 at FF; shift +3.6 at SS, +7.5 at FF (sign-off)
+     - 0
+     - 0 router violations after 5 passes, 51 min 22 s
+     - 2,392 hold buffers at global route
+     - Release 1.1 runs
+   * - release 1.1 fourth run, clean clone
+     - fb01a63 (records at 96345a1)
+     - routed in detail at 12 threads; the ECO added 2 hold buffers and routed every signal net again; SIGNOFF PASS with ``--record``
+     - func +1.8 at SS (DAC lanes), +21.0 outside them (sign-off)
+     - 0
+     - func +3.4 at FF; shift +5.3 at SS, +3.4 at FF (sign-off, ECO layout); base layout before the ECO func +5.9 at FF, shift +4.7 at SS, +5.9 at FF
+     - 0
+     - 0 router violations after 7 passes (43 min 23 s), ECO route 0 after 6 passes (54 min 53 s)
+     - 16,066; 2,401 hold buffers
+     - Release 1.1 runs

@@ -2,7 +2,7 @@
 """Short excerpt of a sign-off run's report.json: the verdict line, each check's status, and its items.
 
 Run as scripts/signoff_excerpt.py REPORT_JSON [CHECK ...] > FILE. With no checks named, every check is listed with its
-status and only the named checks' items are printed. Paths under the run's folder are cut to the file's name.
+status and only the named checks' items are printed. Absolute paths are cut to the file's name.
 """
 import json
 import re
@@ -33,7 +33,7 @@ def main():
     for name in wanted:
         print(f"\n## {name}")
         for item in checks[name].get("items", []):
-            text = re.sub(r"/\S*/([^/\s]+)", r"\1", item.get("text", ""))
+            text = re.sub(r"(?<!\S)/\S*/([^/\s]+)", r"\1", item.get("text", ""))
             print(f"{item.get('status', '?'):6} {item.get('name', '?')}: {text}")
     figures = report.get("figures", {})
     if figures:

@@ -30,23 +30,18 @@ it orders them by name and builds `3fd4848a` here too, in two folders (run recor
 routing", section The tree stage on a second machine). The figures below are release 1.0's, of one build.
 
 Release 1.1 is in progress on main: the repairs that the release 1.0 ECO made after routing move ahead of detailed
-routing, at their causes, so that one detailed route gives the layout and the post-route ECO routes only what it
-changes ([Closure before detailed routing](runs/preroute_closure.rst)). One run of that flow in this checkout, with one
-detailed route (59 min) and a one-round ECO that routed 2,785 nets again (43 min), ended in `SIGNOFF PASS` (28
-passed, without `--release`), with func setup at SS +62.7 ps and shift hold at SS +17.7 ps. A release run from a
-clean clone of commit 38d7519 rebuilt that run's placement and tree byte for byte in another folder and routed its
-base layout in one detailed route (50 min, 0 violations), but its ECO stopped with DRT-1231 on a pin beside a changed
-cell, and a second invocation with the router restarted in the same session ended at 662 markers. A second release
-run, from a clean clone of commit b68c844 on a machine of the same kind started anew, rebuilt that base layout byte
-for byte at every stage, in 4 h 40 min against 1 h 48 min; the ECO of commit c4b4046 was then run on it with the
-known pin's surroundings freed from the first pass, and its first routing pass left 3,454 violations (3,300 in the first run) before it was stopped for lack of time ([Release 1.1 runs](runs/release_1_1.rst)).
-Two working builds in this checkout and a copy of it then found two faults in how the flow read its own parasitics:
-stored global routes read back without pin access left about a quarter of the load pins unconnected, and eleven
-clock nets named like their buffers lost their extracted nodes in OpenSTA. Both are fixed, the scan chains are in
-clock order, clock wires are estimated as M6, detailed routing runs at 12 threads, and global route repairs hold by
-endpoint class with margins from the measured step; the second build's base layout still needed ECO edits, and its
-ECO was routing when the session landed ([Hold by endpoint class before detailed routing](runs/hold_classes.rst)).
-Release 1.1 is not made, and no figure in the table below comes from the 1.1 flow.
+routing, at their causes, the scan chains are in clock order, and detailed routing runs at 12 threads ([Closure
+before detailed routing](runs/preroute_closure.rst), [Hold by endpoint class before detailed
+routing](runs/hold_classes.rst)). Four release runs from clean clones are recorded in [Release 1.1
+runs](runs/release_1_1.rst). The third (commit 0bdaf4d) routed every net once and met hold at every corner with no
+ECO edit, but failed sign-off's rtl, equiv and gatesim checks: the scan reorder had moved three buffers that drove a
+scan output and a functional load; commit fb01a63 fixes that and checks every functional pin's driver. The fourth
+(commit fb01a63) passed sign-off, and its layout is the one judged with `--release` (verdict in that record). Its
+base layout met the 1.1 bars at sign-off (func hold +5.9 ps at FF, shift hold +4.7 ps at SS and +5.9 ps at FF), but
+two func endpoints lay under the ECO's 6 ps floor, and the ECO's route of every net for its two hold buffers left
+func and shift hold at +3.4 ps at FF, under release 1.0's +5.5 and +3.8 ps; the `core_clk` port registers lie
+41.2 ps from the mean at SS, over the 40 ps aimed at. Release 1.1 is therefore not made, and no figure in the table
+below comes from the 1.1 flow.
 
 ## Targets and results
 
