@@ -275,4 +275,7 @@ SS with its 14 SRAM pins at 269.2 to 313.0 ps, all 58 lanes lie inside their win
 drop is 2.00% on VSS and 2.22% on VDD. R22 is closed by the ECO layout (run record "ECO on the closure layout"):
 shift-mode hold holds by +3.8 ps at SS, +9.5 ps at TT and +5.5 ps at FF in the sign-off run that passes, where the
 closure layout had missed by up to 57.8 ps at SS. On the ECO layout ``core_clk`` has 319.6 ps of insertion delay and
-51.8 ps of skew at SS, and the port registers lie at most 31.8 ps from the mean arrival.
+51.8 ps of skew at SS, and the port registers lie at most 31.8 ps from the mean arrival. On the release 1.1 layout (run
+record "Release 1.1 runs", section Release run) shift-mode hold holds by +4.7 ps at SS, +15.1 ps at TT and +5.9 ps at
+FF, ``core_clk`` has 318.1 ps of insertion delay and 55.1 ps of skew at SS, and the port registers lie at most 40.04 ps
+from the mean arrival, inside the 50 ps limit.

@@ -1,15 +1,15 @@
 Release 1.1 runs
 ================
 
-Release 1.1 is not made. Two release runs from clean clones built the same base layout byte for byte, one on the
-machine that had built the working run and one on a machine of the same kind started anew, each with one detailed
-route of every signal net. The first run's ECO stopped with DRT-1231, a pin without an access point (section First
-run). The second run was stopped when its ECO began, since its input was the first run's layout and its ECO the same
-up to that stop. The ECO of commit c4b4046 was then run on that layout in a separate folder, with the wires around
-the known pin freed from its first pass (section Second run). Its first routing pass left 3,454 violations, against
-the first run's 3,300, and it was stopped in its second pass for lack of time, so whether the round now ends with no
-marker is not known. No layout of the 1.1 flow has passed sign-off with ``--release``, so the README's figures stay
-release 1.0's.
+Release 1.1 is made: the layout that a clean clone of commit fb01a63 built, with one detailed route of every signal
+net, passed ``signoff run --release`` in ``make signoff SIGNOFF_RELEASE=1`` at commit d3b33fe, with the ECO stage
+copying it unchanged and every own check passed (section Release run). Four release runs led there. The first two
+(commits 38d7519 and b68c844) built the same base layout byte for byte on two machines, and their ECOs stopped with
+DRT-1231 or for lack of time (sections First run and Second run). The third (commit 0bdaf4d) met hold with no ECO edit
+but failed sign-off's rtl, equiv and gatesim checks on a fault of the scan reorder (section Third run). The fourth
+(commit fb01a63) passed sign-off, but its ECO's route of every net for two hold buffers lowered hold at FF under
+release 1.0's; its base layout met every bar, and commit d3b33fe sets the ECO's floor to release 1.0's func hold
+(section Fourth run).
 
 First run
 ---------
@@ -487,3 +487,105 @@ the base layout of the same run (``build/signoff-base-slack``) gave every bar of
 
 Commit d3b33fe therefore sets the ECO's func floor to release 1.0's +5.5 ps at FF, under which the base layout of this
 run needs no edit.
+
+Release run
+-----------
+
+The fourth run's clone was brought to commit d3b33fe, which against fb01a63 changes only the ECO's func hold floor
+(``ECO_HOLD_MARGIN`` 6 to 5.5 ps in the ``Makefile``), the records and ``scripts/signoff_excerpt.py``; ``git status``
+was clean. The fourth run's ECO output and sign-off folder were kept aside, and ``make signoff SIGNOFF_RELEASE=1`` was
+run in the clone from 19:00 UTC on 28 December 2026. It took 36 min 4 s with a largest resident set of 13.6 GB:
+
+- ``make final`` rebuilt nothing but the base variant's GDS merge (19 s); every base database is the fourth run's,
+  built from commit fb01a63 in that clone.
+- The ECO round judged the extracted base layout as in the fourth run (func hold +5.9 ps at FF, shift hold +8.5 /
+  +5.9 ps at SS / FF on its own judgement), found nothing under its floors (``RSZ-0033 No hold violations found``),
+  and wrote ``0 cells added, 0 resized, 0 moved, 0 removed, 0 nets rerouted``. The ``eco`` variant's ``6_final.def``
+  and ``6_final.v`` equal the base variant's byte for byte (``eco/6_final.odb`` ``b709bae6``). Every signal net of the
+  release layout was routed in detail once, in the base variant's detailed route.
+- Sign-off gave ``SIGNOFF PASS malatya_bist: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+  faults`` with ``--release``; the record check compared the figures with the fourth run's ``runs/signoff.csv`` and
+  passed. ``runs/signoff_1_1_release.txt`` is the excerpt of its report.
+- The project's checks beside it passed, 13 steps and none failed: the model self-check, the four-state reset, scan
+  shift through all 16 chains and its bad input, the scan reorder's check on its bad input, the converter-lane table
+  at SS and FF and its bad inputs, the clock-tree report and its bad input, and the SLVT share and its bad input.
+- ``make shift-endpoints`` on ``eco/6_final.odb`` afterwards, with the placement estimate of the parasitics: 10,942
+  of 10,942 scan flops clocked from ``scan_clk`` at SS and at FF.
+
+The release layout against release 1.0's bars, from this run's sign-off report and own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - func setup at SS, outside the DAC lanes / DAC lanes
+     - +9.2 / +1.3 ps
+     - +20.0 / +1.8 ps
+   * - func hold at FF
+     - +5.5 ps
+     - +5.9 ps
+   * - shift hold at SS / TT / FF
+     - +3.8 / +9.5 / +5.5 ps
+     - +4.7 / +15.1 / +5.9 ps
+   * - worst data slew
+     - 0.3088 ns
+     - 0.2799 ns
+   * - ``core_clk`` port registers from the mean, SS / TT / FF
+     - 29.9 / 30.5 / 31.8 ps
+     - 40.04 / 37.3 / 37.0 ps
+   * - ``core_clk`` insertion delay and skew at SS
+     - 319.6 / 51.8 ps
+     - 318.1 / 55.1 ps
+   * - converter lanes at SS
+     - ADC −31.5 to +17.4 ps, DAC −29.6 to +8.7 ps
+     - ADC −34.7 to +16.5 ps, DAC −30.1 to +8.2 ps
+   * - static IR drop, VSS / VDD
+     - 2.00 / 2.22%
+     - 1.96 / 2.22%
+   * - hold buffers
+     - 3,353
+     - 2,399 (1,921 at the tree stage, 478 at global route, none after)
+
+Every bar that release 1.0 set is met. Not met: the ``core_clk`` port registers are 0.04 ps over the 40 ps aimed at
+(limit 50 ps); the hold buffers are 72% of release 1.0's, not half; and detailed routing at 12 threads, which peaked
+at 39.5 GB of the machine's 47 GB in the fourth run, has not been run twice on one input, so its repeatability at
+that count is not shown. The third and fourth runs' routes had different inputs.
+
+Run times of the fourth run and the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Peak memory
+   * - synthesis (``1_2_yosys``)
+     - 5 min 23 s
+     - 0.6 GB
+   * - global placement (``3_3_place_gp``)
+     - 7 min 9 s
+     - 2.2 GB
+   * - tree stage (``4_1_cts``)
+     - 16 min 15 s
+     - 2.9 GB
+   * - global route (``5_1_grt``) with the class repairs
+     - about 27 min (15:40 to 16:07)
+     - 3.5 GB
+   * - detailed route (``5_2_route``), 12 threads
+     - 43 min 23 s
+     - 39.5 GB
+   * - ``make final``, in all
+     - 2 h 4 min 11 s
+     - 39.5 GB
+   * - fourth run's ECO round, with its route of every net
+     - 1 h 16 min 2 s
+     - 41.1 GB (router), 43.6 GB used on the machine
+   * - fourth run's sign-off with ``--record`` and own checks
+     - 21 min 8 s
+     - 
+   * - release run: ``make signoff SIGNOFF_RELEASE=1`` at d3b33fe
+     - 36 min 4 s
+     - 13.6 GB

@@ -238,3 +238,13 @@ against the forwarded ``dac_fclk``, read as failing there until the tree and the
      - 0 router violations after 7 passes (43 min 23 s), ECO route 0 after 6 passes (54 min 53 s)
      - 16,066; 2,401 hold buffers
      - Release 1.1 runs
+   * - release 1.1, the fourth run's clone at d3b33fe
+     - fb01a63 through the base layout; d3b33fe for the ECO and sign-off
+     - base layout routed in detail once; the ECO copied it unchanged; SIGNOFF PASS with ``--release`` (28 passed)
+     - func +20.0 at SS outside the DAC lanes, DAC lanes +1.8 (sign-off)
+     - 0
+     - func +5.9 at FF; shift +4.7 at SS, +15.1 at TT, +5.9 at FF (sign-off)
+     - 0
+     - 0 router violations after 7 passes, 43 min 23 s; no ECO route
+     - 16,066; 2,399 hold buffers
+     - Release 1.1 runs

@@ -9,7 +9,8 @@ ASAP7 at 1.0 GHz, with 14 SRAM macros, as the level `malatya_bist`.
 
 ![Malatya-BIST layout by unit: cells coloured by their top-level instance, the 14 SRAM macros in grey, ports as ticks on their edges](runs/layout_units.png)
 
-The picture shows the ECO layout (eco variant, ECO of commit 761dcf6), drawn by `make picture VARIANT=eco`; the release run rebuilt that database byte for byte. Each cell has the
+The picture shows the release 1.1 layout (eco variant, which the ECO stage copied unchanged from the base layout),
+drawn by `make picture VARIANT=eco` from the release run's final database. Each cell has the
 colour of its top-level instance, the SRAM banks are grey, and each port is a tick on its edge: DFE on the north,
 DAC, `core_clk` and ADC on the south, AHB-Lite on the west.
 
@@ -27,53 +28,58 @@ machine of the same kind, passed sign-off but built another tree (`4_1_cts.odb` 
 from there another layout, with func setup at SS of +7.5 ps and func hold at FF of +3.2 ps. The cause was in the
 flow: the tree stage tried the register tree's nets in the order of their memory addresses. Since commit 251eaaf
 it orders them by name and builds `3fd4848a` here too, in two folders (run record "Repeatability of global
-routing", section The tree stage on a second machine). The figures below are release 1.0's, of one build.
+routing", section The tree stage on a second machine). The figures below are release 1.1's; release 1.0's are in its run record.
 
-Release 1.1 is in progress on main: the repairs that the release 1.0 ECO made after routing move ahead of detailed
-routing, at their causes, the scan chains are in clock order, and detailed routing runs at 12 threads ([Closure
+Release 1.1 is commit d3b33fe, tag `v1.1`. It moves the repairs that release 1.0 made after routing ahead of
+detailed routing, at their causes, puts the scan chains in clock order and routes in detail at 12 threads ([Closure
 before detailed routing](runs/preroute_closure.rst), [Hold by endpoint class before detailed
-routing](runs/hold_classes.rst)). Four release runs from clean clones are recorded in [Release 1.1
-runs](runs/release_1_1.rst). The third (commit 0bdaf4d) routed every net once and met hold at every corner with no
-ECO edit, but failed sign-off's rtl, equiv and gatesim checks: the scan reorder had moved three buffers that drove a
-scan output and a functional load; commit fb01a63 fixes that and checks every functional pin's driver. The fourth
-(commit fb01a63) passed sign-off, and its layout is the one judged with `--release` (verdict in that record). Its
-base layout met the 1.1 bars at sign-off (func hold +5.9 ps at FF, shift hold +4.7 ps at SS and +5.9 ps at FF), but
-two func endpoints lay under the ECO's 6 ps floor, and the ECO's route of every net for its two hold buffers left
-func and shift hold at +3.4 ps at FF, under release 1.0's +5.5 and +3.8 ps; the `core_clk` port registers lie
-41.2 ps from the mean at SS, over the 40 ps aimed at. Release 1.1 is therefore not made, and no figure in the table
-below comes from the 1.1 flow.
+routing](runs/hold_classes.rst)). A clean clone of commit fb01a63 built every stage from the RTL to the base layout
+with one detailed route of every signal net and ran `make signoff SIGNOFF_RECORD=1`; the clone was then brought to
+commit d3b33fe, which changes only the ECO's func hold floor (6 to 5.5 ps) and records, and `make signoff
+SIGNOFF_RELEASE=1` there rebuilt nothing before the ECO, whose round judged the base layout above its floors and
+copied it unchanged: `SIGNOFF PASS malatya_bist: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+faults`, with the project's 12 own checks passed ([Release 1.1 runs](runs/release_1_1.rst), section Release run).
+That a clean clone of d3b33fe rebuilds the layout byte for byte is not shown: the stages through the tree repeat
+byte for byte, but detailed routing at 12 threads has not been run twice on one input. The third release run (commit
+0bdaf4d) had failed sign-off's rtl, equiv and gatesim checks, since the scan reorder moved three buffers that drove a
+scan output and a functional load; commit fb01a63 fixes that and checks every functional pin's driver.
 
 ## Targets and results
 
-Figures come from the release run of [Release 1.0](runs/release.rst): the layout that a clean clone of commit
-b656cec built with `make signoff`, the two ECO rounds included, judged by its whole `signoff run --release`
-("sign-off" below) and by the project's own checks that `make signoff` runs beside it on the same database, with the
-parasitics that sign-off or the flow extracts, one corner loaded at a time, 5% OCV and the specification's
-uncertainty. Every path to or from an SRAM rests on its typical-only model, so those figures are estimates.
+Figures come from the release run of [Release 1.1 runs](runs/release_1_1.rst) (section Release run): the layout
+that the clean clone built, judged by its whole `signoff run --release` ("sign-off" below) and by the project's own
+checks that `make signoff` runs beside it on the same database, with the parasitics that sign-off or the flow
+extracts, one corner loaded at a time, 5% OCV and the specification's uncertainty. Every path to or from an SRAM rests
+on its typical-only model, so those figures are estimates. Release 1.0's figure follows in brackets where 1.1 is
+compared with it.
 
-| Target | Specification | Measured on the release layout | Run | Status |
+| Target | Specification | Measured on the release layout (release 1.0) | Run | Status |
 |---|---|---|---|---|
-| Setup | 1.0 GHz core_clk and adc_fclk, 250 MHz hclk, at SS | func +9.2 ps at SS, DAC lanes +1.3 ps; shift +5,449 ps; TNS 0 | sign-off | met |
-| Hold, func | at every corner | +22.2 ps at SS, +10.9 at TT, +5.5 at FF; DAC lanes +2.4 ps at SS | sign-off | met |
-| Hold, shift | at every corner | +3.8 ps at SS, +9.5 at TT, +5.5 at FF | sign-off | met |
-| DAC lanes | edge within ±40 ps of dac_fclk at the pins | SS −29.6 to +8.7 ps, FF −14.1 to +7.9 ps, all inside −32 to +10 ps | `make converter-lanes` | met |
-| ADC lanes | data delay matches the flop's adc_fclk insertion within ±40 ps | SS −31.5 to +17.4 ps, FF −20.9 to +8.5 ps | `make converter-lanes` | met |
-| core_clk insertion and skew | ≤ 350 ps, ≤ 80 ps at SS | 319.6 ps, 51.8 ps | `make clock-tree-report` | met |
-| core_clk port skew | port registers within 50 ps of the mean at every corner | 29.9 ps at SS, 30.5 at TT, 31.8 at FF | sign-off | met |
-| Slew | 0.32 ns on data pins | worst 0.3088 ns at SS; clock pins 55.8 ps at TT against 60 ps | sign-off | met |
-| Cells | about 50,000 placed; size limit 1.5 × 100,000 synthesized | 125,815 synthesized, 118,823 logic cells routed, 16,149 um2 | sign-off, `make vt-share` | see note |
-| Utilization | 53% at the start | 53.54% routed, fill left out | `make vt-share` | met |
+| Setup | 1.0 GHz core_clk and adc_fclk, 250 MHz hclk, at SS | func +20.0 ps at SS (+9.2), DAC lanes +1.8 ps (+1.3); shift +772 ps at the forwarded DAC clock, +5,093 ps on `scan_en`; TNS 0 | sign-off | met |
+| Hold, func | at every corner | +28.7 ps at SS, +12.0 at TT, +5.9 at FF (+5.5); DAC lanes +1.9 ps at SS (+2.4) | sign-off | met |
+| Hold, shift | at every corner | +4.7 ps at SS (+3.8), +15.1 at TT, +5.9 at FF (+5.5) | sign-off | met |
+| DAC lanes | edge within ±40 ps of dac_fclk at the pins | SS −30.1 to +8.2 ps, FF −14.4 to +7.6 ps, all inside −32 to +10 ps | `make converter-lanes` | met |
+| ADC lanes | data delay matches the flop's adc_fclk insertion within ±40 ps | SS −34.7 to +16.5 ps, FF −23.4 to +7.9 ps | `make converter-lanes` | met |
+| core_clk insertion and skew | ≤ 350 ps, ≤ 80 ps at SS | 318.1 ps, 55.1 ps (319.6, 51.8) | `make clock-tree-report` | met |
+| core_clk port skew | port registers within 50 ps of the mean at every corner | 40.0 ps at SS, 37.3 at TT, 37.0 at FF (29.9, 30.5, 31.8) | sign-off | met |
+| Slew | 0.32 ns on data pins | worst 0.2799 ns at SS (0.3088); clock pins 44.1 ps at TT against 60 ps | sign-off | met |
+| Cells | about 50,000 placed; size limit 1.5 × 100,000 synthesized | 125,801 synthesized, 117,038 logic cells routed, 16,066 um2; 2,399 hold buffers (3,353) | sign-off, `make vt-share`, `make hold-causes` | see note |
+| Utilization | 53% at the start | 53.36% routed, fill left out | `make vt-share` | met |
 | Outline | 1.5:1, long edges north and south | 271.62 × 182.52 um die, 49,576.1 um2 | sign-off goals | frozen |
-| SLVT share | ≤ 28% of cells | 12.96% | `make vt-share` | met |
-| Routing | no overflow, no DRC marker | overflow 0; 0 router markers in both ECO rounds; 0 opens, 0 shorts | flow, sign-off | met |
-| Static IR drop | ≤ 3% per rail for the chip, 2.5% of it for the block | VSS 2.00%, VDD 2.22% at 143.9 mW | sign-off | met |
+| SLVT share | ≤ 28% of cells | 13.09% | `make vt-share` | met |
+| Routing | no overflow, no DRC marker | overflow 0; 0 router markers after one detailed route, no ECO route; 0 opens, 0 shorts | flow, sign-off | met |
+| Static IR drop | ≤ 3% per rail for the chip, 2.5% of it for the block | VSS 1.96%, VDD 2.22% at 143.7 mW | sign-off | met |
 | Dwell | two-bin 4,096-sample step in ≤ 2,112 cycles | at most 2,109 (bench, workload run) | sign-off bench | met |
 | Mission latency | ≤ 3 cycles, DFE pins to DAC pins | 3 (bench, mission run) | sign-off bench | met |
 | Bench | every run passes | 9 of 9 runs, with the DAC pin check in each | sign-off bench | met |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off | met |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20; the four survivors change no output (see Testbench) | sign-off | met |
-| Scan chains | 16, each in one clock domain | 16 chains shift at their length, 10,942 flops | `make scan-shift` | met |
-| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF PASS with `--release`: 28 pass, none pending; lock not applicable in the clone, LOCK PASS in the checkout | release run, commit b656cec | met |
+| Scan chains | 16, each in one clock domain | 16 chains in clock order shift at their length (longest 738 flops), 10,942 flops | `make scan-shift` | met |
+| Sign-off | SIGNOFF PASS in func and shift | SIGNOFF PASS with `--release`: 28 pass, none pending; lock not applicable in the clone | release run, commit d3b33fe | met |
+
+Aims of release 1.1 that it does not meet: the `core_clk` port registers lie 40.04 ps from the mean at SS, over the
+40 ps aimed at and above release 1.0's 31.8 ps (the limit is 50 ps); the hold buffers are 2,399, not half of
+release 1.0's 3,353; and the 12-thread detailed route has not been shown to repeat.
 
 The cell count is more than twice the planned 50,000, because each of the eight CORDIC pipelines maps to about
 12,700 ASAP7 cells. `N_BINS` stays at 2, since one bin cannot measure two bins in one 2,048-cycle dwell. The choice
