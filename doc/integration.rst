@@ -499,7 +499,8 @@ Figures at the pins
 The figures below are release 1.0's. Release 1.1 (commit d3b33fe, run record "Release 1.1 runs", section Release
 run) is another layout with the same outline, pins and constraints; its figures at the pins that sign-off and the
 project's checks give are in the README's table of targets, and those of the table below that they do not name
-(per-port slacks, mean arrivals by clock) were not taken from it.
+(per-port slacks, mean arrivals by clock) were not taken from it. Its hand-off views were written and checked
+against the layout at the DFE and AHB ports (run record "Hand-off views", section Release 1.1).
 
 Every figure below was measured on the ECO layout, the eco flow variant that the two ECO rounds of commit 761dcf6
 wrote from the closure layout (run record "ECO on the closure layout"). Sign-off means the whole sign-off run on that

@@ -1,6 +1,45 @@
 Hand-off views
 ==============
 
+Release 1.1
+-----------
+
+``make views VARIANT=eco NUM_CORES=4`` wrote the views of the release 1.1 layout (run record "Release 1.1 runs",
+section Release run) in the release clone at commit d3b33fe, from 19:38 UTC on 28 December 2026, in 9 min 53 s at a
+2.9 GB peak, each Liberty corner in a session of its own, and read each back:
+
+.. code-block:: text
+
+   views_lef: 251 pins as planned and as in the database
+   views_gds: 251 of 251 ports labelled on the top cell, each on its pin's layer
+   views_liberty: ss core_clk insertion delay 243.5 to 315.0 ps (rising)
+   views_liberty: tt core_clk insertion delay 190.1 to 253.9 ps (rising)
+   views_liberty: ff core_clk insertion delay 159.2 to 223.8 ps (rising)
+   views_netlist: func at SS from the netlist and SPEF: worst setup slack 1.8 ps, worst hold slack 1.9 ps
+   views_netlist: shift at SS from the netlist and SPEF: worst setup slack 771.6 ps, worst hold slack 5.1 ps
+   views: PASS in 588 s
+
+``make views-check VARIANT=eco`` compared the SS model with the layout's timing of the DFE and AHB ports:
+
+.. code-block:: text
+
+   group        figure                    ports  layout_ps  model_ps largest_diff_ps allowed_ps at_port          verdict
+   dfe_inputs   setup                        29      -14.3     -14.3            +0.0        5.8 dfe_tx_data[0]   PASS
+   dfe_inputs   hold                         29       97.8      97.8            +0.0        6.8 dfe_tx_data[0]   PASS
+   dfe_outputs  clock_to_output              29      470.9     470.4            -0.9       13.5 dfe_rx_data[18]  PASS
+   ahb_inputs   setup                        56      282.7     282.7            +0.0        8.8 haddr[0]         PASS
+   ahb_inputs   hold                         56      -48.4     -48.4            +0.0        6.0 haddr[0]         PASS
+   ahb_outputs  clock_to_output              35      283.2     282.4            -7.3       10.4 hrdata[4]        PASS
+   views_check: 0 of 234 figures off by more than the tolerance
+   views_check: PASS
+
+The views are build outputs in the release clone (``malatya_bist.lef`` ``53ac1af4``, ``malatya_bist_ss.lib``
+``538a8915``) and are not committed; ``make views VARIANT=eco`` writes them again from the release layout. The section
+below is release 1.0's.
+
+Release 1.0
+-----------
+
 ``make views VARIANT=eco NUM_CORES=2`` wrote the hand-off views from the ECO layout (run record "ECO on the closure
 layout", the layout that passes sign-off) into ``build/views`` in 11 min 25 s, and read each back in the tool that
 uses it: the LEF abstract with the kit's technology LEF in OpenROAD, the GDS in KLayout with the platform's layer
