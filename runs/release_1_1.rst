@@ -506,7 +506,7 @@ run in the clone from 19:00 UTC on 28 December 2026. It took 36 min 4 s with a l
 - Sign-off gave ``SIGNOFF PASS malatya_bist: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
   faults`` with ``--release``; the record check compared the figures with the fourth run's ``runs/signoff.csv`` and
   passed. ``runs/signoff_1_1_release.txt`` is the excerpt of its report.
-- The project's checks beside it passed, 13 steps and none failed: the model self-check, the four-state reset, scan
+- All 13 steps of ``make signoff`` passed (build, ECO, sign-off and ten own check steps). The own checks: the model self-check, the four-state reset, scan
   shift through all 16 chains and its bad input, the scan reorder's check on its bad input, the converter-lane table
   at SS and FF and its bad inputs, the clock-tree report and its bad input, and the SLVT share and its bad input.
 - ``make shift-endpoints`` on ``eco/6_final.odb`` afterwards, with the placement estimate of the parasitics: 10,942

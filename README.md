@@ -38,7 +38,7 @@ with one detailed route of every signal net and ran `make signoff SIGNOFF_RECORD
 commit d3b33fe, which changes only the ECO's func hold floor (6 to 5.5 ps) and records, and `make signoff
 SIGNOFF_RELEASE=1` there rebuilt nothing before the ECO, whose round judged the base layout above its floors and
 copied it unchanged: `SIGNOFF PASS malatya_bist: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
-faults`, with the project's 12 own checks passed ([Release 1.1 runs](runs/release_1_1.rst), section Release run).
+faults`, with all ten of the project's own check steps passed ([Release 1.1 runs](runs/release_1_1.rst), section Release run).
 That a clean clone of d3b33fe rebuilds the layout byte for byte is not shown: the stages through the tree repeat
 byte for byte, but detailed routing at 12 threads has not been run twice on one input. The third release run (commit
 0bdaf4d) had failed sign-off's rtl, equiv and gatesim checks, since the scan reorder moved three buffers that drove a
