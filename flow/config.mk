@@ -66,6 +66,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
+# Spare cells: created with the scan chains after global placement (flow/spares.tcl), fixed once legalized, and checked
+# and marked don't-touch before detailed routing
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_fix.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/spare_marks.tcl
 
 # Clock tree
 # Timing repair runs in POST_CTS_TCL once the SDC has been read again with the tree built. SDC_FILE is unset by

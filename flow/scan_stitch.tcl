@@ -1,8 +1,12 @@
 # Scan chain stitching
 
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 set block [ord::get_db_block]
+
+# Spare cells first, so that the spare flops join the chains of their domains
+place_spares
 
 # Group the scan flops by clock domain
 set flops [dict create]
@@ -102,10 +106,10 @@ foreach entry $chains {
     incr index
 }
 
-# Remove the tie cells left without loads
+# Remove the tie cells left without loads, keeping the spare cells
 set removed 0
 foreach inst [$block getInsts] {
-    if {![string match TIELO* [[$inst getMaster] getName]]} {
+    if {![string match TIELO* [[$inst getMaster] getName]] || [is_spare $inst]} {
         continue
     }
     set net [[$inst findITerm L] getNet]

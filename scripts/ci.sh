@@ -115,10 +115,12 @@ while [ ${#running[@]} -gt 0 ]; do
                 start floorplan-check make check-floorplan NUM_CORES="${check_threads}" FLOW_VARS_STEP=true
                 start floorplan-check-bad make check-floorplan-bad NUM_CORES="${check_threads}" FLOW_VARS_STEP=true
                 start vt-share make vt-share NUM_CORES="${early_jobs}"
+                start spares make spares
+                start spares-bad make spares-bad
                 start signoff-early signoff_step "${early_jobs}" build/ci/signoff-early \
                     --early build/flow/results/asap7/malatya_bist/base/3_place.odb
             else
-                for skipped in floorplan-check floorplan-check-bad vt-share signoff-early; do
+                for skipped in floorplan-check floorplan-check-bad vt-share spares spares-bad signoff-early; do
                     record "${skipped}" FAIL "not run, since placement failed"
                 done
             fi

@@ -33,6 +33,11 @@ MACROS = [
 OTHER = ("other cells", 0xd0d0d0)
 TEST_PINS = ("core_clk and test pins", 0x000000)
 
+# Spare cells (flow/spares.tcl), by name prefix, each drawn at least SPARE_HEIGHT tall so that a cluster shows
+SPARES = ("spare cells", 0x00d000)
+SPARE_PREFIX = "spare_"
+SPARE_HEIGHT = 2.0
+
 # Pin groups by port name, each drawn in the colour of its legend entry
 PIN_GROUPS = [
     (("dac_",), "u_dac, DAC pins"),
@@ -127,7 +132,7 @@ def draw(dump_path, png_path, width):
     import klayout.db as db
     import klayout.lay as lay
 
-    entries = [(label, colour) for label, _, colour in UNITS] + MACROS + [OTHER, TEST_PINS]
+    entries = [(label, colour) for label, _, colour in UNITS] + MACROS + [OTHER, TEST_PINS, SPARES]
     layer_of = {label: index + 1 for index, (label, _) in enumerate(entries)}
     unit_label = {unit: label for label, units, _ in UNITS for unit in units}
     outline_layer = len(entries) + 1
@@ -159,6 +164,10 @@ def draw(dump_path, png_path, width):
             if kind == "macro":
                 label = next((macro for macro, _ in MACROS if name.startswith(macro)), OTHER[0])
                 shapes[label].insert(db.DBox(x1, y1, x2, y2))
+            elif kind == "cell" and name.startswith(SPARE_PREFIX):
+                label = SPARES[0]
+                middle = (y1 + y2) / 2
+                shapes[label].insert(db.DBox(x1, min(y1, middle - SPARE_HEIGHT / 2), x2, max(y2, middle + SPARE_HEIGHT / 2)))
             elif kind == "cell":
                 label = unit_label.get(top_unit(name), OTHER[0])
                 shapes[label].insert(db.DBox(x1, y1, x2, y2))
