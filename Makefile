@@ -72,6 +72,7 @@ check-floorplan-bad: place
 
 include mk/views.mk
 include mk/picture.mk
+include mk/metal_eco.mk
 
 clean:
 	rm -rf $(FLOW_WORK)
