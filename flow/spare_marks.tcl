@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     }
     regexp {^(.*_c[0-9]+)_} $name -> cluster
     foreach iterm [$inst getITerms] {
-        if {[$iterm isSupply]} {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
             continue
         }
         set net [$iterm getNet]

@@ -91,7 +91,31 @@ trial-synth:
 
 trial-patch-search:
 	python3 scripts/eco_signatures.py $(FLOW_RESULTS)/1_2_yosys.v \
-		$(TRIAL_WORK)/results/asap7/malatya_bist/base/1_2_yosys.v reg_bank
+		$(TRIAL_WORK)/results/asap7/malatya_bist/base/1_2_yosys.v reg_bank --vectors 262144 | tee $(TRIAL_WORK)/patch_search.txt
 
 trial-equiv:
 	signoff run $(TRIAL_DIR)/malatya_bist_trial.toml --only equiv,rtl --out $(PROJECT_DIR)/build/signoff-trial
+
+# Repeatability of detailed routing: the global-route database routed again at ROUTE_CORES threads into the variant
+# reroute, and the MD5 sums of both routes
+.PHONY: route-again stage-md5
+REROUTE_RESULTS = $(FLOW_WORK)/results/asap7/malatya_bist/reroute
+
+route-again:
+	@test -f $(FLOW_RESULTS)/5_2_route.odb || { echo "route-again: route the base variant first"; exit 1; }
+	mkdir -p $(REROUTE_RESULTS)
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(REROUTE_RESULTS)/
+	rm -f $(REROUTE_RESULTS)/5_2_route.odb
+	$(STAGE_ORFS) FLOW_VARIANT=reroute NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	md5sum $(FLOW_RESULTS)/5_1_grt.odb $(REROUTE_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_2_route.odb \
+		$(REROUTE_RESULTS)/5_2_route.odb
+	@if [ "$$(md5sum < $(FLOW_RESULTS)/5_2_route.odb)" = "$$(md5sum < $(REROUTE_RESULTS)/5_2_route.odb)" ]; then \
+		echo "route-again: the two routes are equal byte for byte"; \
+	else \
+		echo "route-again: the two routes differ"; exit 1; \
+	fi
+
+# MD5 sum of every stage's database and of the final GDS, for comparison between builds
+stage-md5:
+	@cd $(FLOW_WORK)/results/asap7/malatya_bist && md5sum base/*.odb base/1_2_yosys.v base/6_final.gds \
+		$(wildcard eco/*.odb eco/6_final.gds)

@@ -1,0 +1,133 @@
+Release 1.2
+===========
+
+Release 1.2 adds spare cells for metal-only fixes to the layout of release 1.1, a scripted metal-only ECO stage with
+a base-layer XOR check, a trial of that stage, and a check of the detailed router's repeatability. The function does
+not change: ``rtl/`` is as frozen for release 1.0.
+
+Spare cells
+-----------
+
+Design
+~~~~~~
+
+``flow/spares.tcl`` creates the spare cells after global placement, in clusters of twelve cells each, named
+``spare_cNNN_KIND_I``. The mix follows the gates that a fix in the control units would take. Counted in the release
+1.1 netlist, ``u_ahb``, ``u_regs``, ``u_seq``, ``u_bridge`` and ``u_capture`` are built, besides buffers and flops,
+mostly of AO21, AO22, NAND2, NOR2, INV, OA21, OA211, AND2/AND3 and XOR/XNOR gates (``u_bridge``: 332 AO22 and 221
+AO21 of 1,456 cells; ``u_seq``: 554 NAND2, 498 OA21 and 263 AO21 of 4,250; ``u_regs``: 86 AO21 and 59 NOR2 of 765).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Master
+     - In a cluster
+     - Reason
+   * - ``inv``
+     - INVx1
+     - 2
+     - an inverted condition is the most frequent fix, and two make a buffer
+   * - ``nand2``
+     - NAND2x1
+     - 2
+     - decode terms of the register and command decoders; any function from a few of them
+   * - ``nor2``
+     - NOR2x1
+     - 1
+     - decode terms and active-low enables
+   * - ``ao21``
+     - AO21x1
+     - 1
+     - the control units' most frequent gate: an enable or a next-state term; with one input tied high, an OR2
+   * - ``ao22``
+     - AO22x1
+     - 1
+     - the AHB read mux and the bridge's result mux are trees of AO22, so a new read source is one AO22
+   * - ``oa21``
+     - OA21x2
+     - 1
+     - the sequencer's next-state logic; with one input tied low, an AND2
+   * - ``xnor2``
+     - XNOR2x1
+     - 1
+     - compare and counter terms of the sequencer, and a controlled inverter
+   * - ``sdfh``
+     - SDFHx1
+     - 1
+     - a missing register stage or a new status bit; the kit's only scan flop
+   * - ``tiehi``
+     - TIEHIx1
+     - 1
+     - a constant 1 for a fix
+   * - ``tielo``
+     - TIELOx1
+     - 1
+     - holds every input of the cluster's gates and its flop's D low, and gives a fix a constant 0
+
+The gates are LVT, as the control units' are, so the spares add nothing to the SLVT share; the platform's ``xp``
+sizes, which the flow bars, are not used. A cluster takes 4.8 um of one row, 1.30 um².
+
+Clusters stand on a grid of 16.2 by 15.12 um over the core, except inside the SRAM field with its channels and inside
+the program banks, each with a 3 um margin; a grid point within half a pitch of those moves to their edge. 23 more
+clusters stand at the centres of the control units' placed cells, by k-means on the global placement: 3 for
+``u_ahb``, 3 for ``u_regs``, 6 for ``u_seq``, 4 for ``u_bridge``, 3 for ``u_capture`` and 4 for the analyzer bins'
+control registers (``samples``, ``end_line``, ``clear_line``, ``add_line``, ``result_ready``, ``restart``). The
+bridge's and the capture unit's cells in the field's channels are left out of those centres, so their clusters stand
+at the field's edges.
+
+Each gate's inputs and each flop's D are tied to the TIELO of its cluster; the outputs are open. The spare flops join
+the scan chains: each takes the root clock net of the domain of the nearest functional scan flop (``core_clk`` or
+``hclk``; ``adc_fclk`` serves the ADC lanes alone and gets none), its SE is on ``scan_en``, and the stitcher gives it
+its SI and its QN's load in a chain of its domain. So the tree builder clocks and balances the spare flops, shift mode
+tests them, and a fix that takes one needs no clock wiring. The gates and tie cells are marked don't-touch at
+creation. The flops stay unmarked until detailed routing, because the tree builder, the scan reorder and hold repair
+connect their CLK, SI and QN, and the tree builder stops on a don't-touch flop; ``flow/spare_marks.tcl`` then marks
+every spare don't-touch and stops the flow if any spare has lost its master, its placement status or its tie
+connections. ``flow/spare_fix.tcl`` fixes every spare after detailed placement, where the placer has legalized it
+(status FIRM, written as FIXED in the DEF).
+
+At placement
+~~~~~~~~~~~~
+
+Working build, commit 4cf8681, ``make spares`` on ``3_place.odb``: 175 clusters (152 on the grid, 23 at the control
+units), 2,100 cells, 227.08 um² against 15,651.72 um² of logic cells without them (1.45%). Utilization 52.97% with
+the spares and 52.50% without. The worst Manhattan distance between cell centres from a logic cell outside the SRAM
+field to the nearest spare of each kind lies between 15.7 um (``inv``, ``nand2``) and 17.1 um (``tiehi``), within the
+20 um that ``make spares`` holds it to. Cells in the field's channels (1,561 of 114,418) are up to 75.6 um from a
+spare, since the channels hold none by design. ``make spares-bad`` reads the same database with the AO22 spares left
+out and fails, as it must.
+
+The stitch puts the spare flops in the chains of their domains: 14 ``core_clk`` chains of 750 or 751 flops, the
+``adc_fclk`` chain of 518 and the ``hclk`` chain of 95, against 737 to 738, 518 and 93 in release 1.1. On the placed
+database, sign-off's structure, equiv, rtl and crossings checks pass with the spares in (``signoff run --only
+equiv,rtl,structure,crossings -D variant=sparetest``, a copy of ``3_place.odb`` as the variant's final database).
+
+Metal-only ECO stage
+--------------------
+
+``make metal-eco`` runs ``flow/metal_eco.tcl`` on the final database of a flow variant (``METAL_INPUT``, default
+``eco``) and writes the ``metal`` variant, whose final report, GDS and SDC come from the flow's own steps. The patch
+is a text file in the project's terms: ``gate LABEL KIND PIN=NET ...`` for a new gate of a spare kind, with every
+input and its output (a net of the database, ``new:NAME`` for a net that the patch adds, ``tie0`` or ``tie1``), and
+``connect INST/PIN NET`` for an existing pin that moves to another net. Each gate takes the nearest free spare of its
+kind, measured from the centre of the pins that its nets already have; free means that its inputs are still on its
+cluster's tie-low net and its output is open. The stage stops if any instance is added, removed, moved, flipped or
+given another master, before routing and again after it.
+
+The wires of every net whose pins changed are destroyed (the cluster's tie-low net among them), the nets are routed
+globally from the stored guides and then in detail with the flow's settings at 12 threads. If the router stops with
+DRT-1231 or leaves markers, the stage routes every signal net again from its guides, keeping the clock and
+don't-touch nets' wires, and its record says so. The result is extracted, and both modes are timed with sign-off's
+constraints at SS, TT and FF, one corner to a session.
+
+``make metal-eco-xor`` then compares the input's GDS with the ECO's on every base layer. The router's VIA12 puts its
+lower enclosure on M1 at each pin it reaches (the routed DEF of release 1.1 has 386,461 M1 segments at VIA12), so M1
+is the first layer that a metal-only ECO may change, and every layer below it is a base layer. The layers and their
+numbers are read from the kit's KLayout layer properties (``asap7.lyp``): well, fin, Gate, Dummy, GCut, Active,
+Nselect, Pselect, SDT, LIG, LISD, V0, SLVT, LVT, SRAMVT, SRAMDRC and BOUNDARY, each with every datatype that either
+file holds. ``scripts/gds_xor.py`` XORs each of them flat (KLayout deep regions) and also compares the count of
+instances of each cell in the top cell; it passes only if every XOR is empty. On the release 1.1 layout its base and
+eco GDS files (the ECO copied the base unchanged) gave an empty XOR on all 15 base layers that hold shapes, in 51 s;
+with one standard cell of the top cell moved by one site in a copy (``--move-one-cell``), it failed on eight layers
+(well, fin, Gate, GCut, Nselect, Pselect, LVT, BOUNDARY).
