@@ -261,7 +261,35 @@ set forward_input [[$block findInst u_dac/u_forward_0] findITerm A]
 [$forward_input getInst] setDoNotTouch 0
 $forward_input connect $dac_leaf_net
 [$forward_input getInst] setDoNotTouch 1
-puts "DAC port flops and u_dac/u_forward_0 on $dac_leaf, [llength [$dac_leaf_net getITerms]] pins"
+
+# Keep the DAC leaf to the DAC port flops and the forwarding path
+# Any other register that the tree builder put on that leaf moves to the nearest other core_clk leaf, so that the
+# forwarded clock and the lanes see the same leaf load in every build. On the first release 1.2 build the leaf also
+# held ten spare flops spread over 80 um of the die's south strip, and the DAC lanes came out about 16 ps earlier
+# against dac_fclk at global route than in release 1.1 (run record "Release 1.2", section Working build).
+set other_leaves {}
+foreach net [$block getNets] {
+    if {[string match clknet_leaf_*_core_clock_regs [$net getName]] && $net != $dac_leaf_net} {
+        lappend other_leaves $net
+    }
+}
+set moved_off 0
+foreach iterm [$dac_leaf_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [lsearch -exact $dac_flops $inst] >= 0 || [$inst getName] eq "u_dac/u_forward_0"} {
+        continue
+    }
+    set target [nearest_net $other_leaves {*}[$inst getLocation]]
+    if {$target == ""} {
+        utl::error FLW 945 "no other core_clk leaf for [$inst getName]"
+    }
+    $iterm disconnect
+    $iterm connect $target
+    puts "DAC leaf: [$inst getName] moved to [$target getName]"
+    incr moved_off
+}
+puts "DAC port flops and u_dac/u_forward_0 on $dac_leaf, [llength [$dac_leaf_net getITerms]] pins, $moved_off other\
+    registers moved off"
 
 # Give every DAC lane the same output buffer and keep the lanes as they are
 # Placement repair sized 23 of the 29 output buffers to BUFx6f and left six at BUFx2, about 17 ps apart at SS,

@@ -26,7 +26,7 @@
 # load. The tree builder, the scan reorder and hold repair must connect its CLK, SI and QN, so the flops are marked
 # don't-touch only before detailed routing; the gates and tie cells are marked at creation.
 #
-# Clusters lie on a grid over the standard-cell area, outside the SRAM field with its channels and outside the
+# Clusters lie on a grid over the standard-cell area where its grid cell holds logic, outside the SRAM field with its channels and outside the
 # program banks (a grid point within half a pitch of those moves to their edge), and more are added at the centres of
 # the control units' cells.
 
@@ -190,13 +190,29 @@ proc place_spares {} {
     set boxes [spare_keepouts]
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-    # Cluster centres on the grid
+    # Cluster centres on the grid, where the grid cell around the point holds logic
+    # Clusters in empty corners would serve no cell and pull the clock tree's leaves out to them: on the first release
+    # 1.2 build, ten spare flops in the empty south-west strip shared the DAC port flops' leaf.
     lassign $::spare_pitch pitch_x pitch_y
     set step_x [dbu $pitch_x]
     set step_y [dbu $pitch_y]
+    set occupied [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        dict set occupied [expr {($x - [$core xMin]) / $step_x}],[expr {($y - [$core yMin]) / $step_y}] 1
+    }
     set centres {}
+    set empty 0
     for {set y [expr {[$core yMin] + $step_y / 2}]} {$y < [$core yMax]} {incr y $step_y} {
         for {set x [expr {[$core xMin] + $step_x / 2}]} {$x < [$core xMax]} {incr x $step_x} {
+            if {![dict exists $occupied [expr {($x - [$core xMin]) / $step_x}],[expr {($y - [$core yMin]) / $step_y}]]} {
+                incr empty
+                continue
+            }
             # A point in a keep-out moves to its edge if that is within half a pitch, and is dropped otherwise
             lassign [spare_move_out $x $y $boxes $core] mx my
             if {![spare_blocked $mx $my $boxes] && abs($mx - $x) + abs($my - $y) <= max($step_x, $step_y) / 2} {
@@ -333,6 +349,6 @@ proc place_spares {} {
         $tie_net setDoNotTouch 1
         incr index
     }
-    puts [format "Spare cells: %d clusters (%d on the grid, %d at the control units), %d cells, %d control-unit cells in keep-outs left out of the centres" \
-        $index $grid_count [expr {$index - $grid_count}] $created $field_inside]
+    puts [format "Spare cells: %d clusters (%d on the grid, %d at the control units), %d cells; %d grid points without logic left out; %d control-unit cells in keep-outs left out of the centres" \
+        $index $grid_count [expr {$index - $grid_count}] $created $empty $field_inside]
 }
