@@ -131,3 +131,36 @@ instances of each cell in the top cell; it passes only if every XOR is empty. On
 eco GDS files (the ECO copied the base unchanged) gave an empty XOR on all 15 base layers that hold shapes, in 51 s;
 with one standard cell of the top cell moved by one site in a copy (``--move-one-cell``), it failed on eight layers
 (well, fin, Gate, GCut, Nselect, Pselect, LVT, BOUNDARY).
+
+Working builds
+--------------
+
+First working build
+~~~~~~~~~~~~~~~~~~~
+
+In this checkout from commit 4cf8681 (the spares' flow), with ``build/`` under /var/cache; synthesis and the
+floorplan were built again and the stages from global placement on ran with the spares. Global placement took
+7 min 51 s, the tree stage 14 min 24 s.
+
+At the tree stage (``make hold-causes`` on ``4_cts.odb``): 1,756 hold buffers, against 1,921 in release 1.1 (ports 465
+against 533, scan links 139 against 100, crossings 304 against 495, SRAM inputs 823 against 762, functional 25
+against 31). At global route (``5_1_grt.odb``): 2,369 against 2,399 (ports 739, scan links 211, crossings 371, SRAM
+inputs 934, functional 114). The global-route stage's own judgement after its class repairs: func hold +8.6 ps,
+shift hold +10.0 ps, as in release 1.1 (+10.0 and +9.2).
+
+Two figures at global route missed what release 1.1 had at the same point, read with the same scripts on both
+databases (release 1.1's from its release clone):
+
+- ``make clock-tree-report GLOBAL_ROUTE=1``: ``core_clk`` insertion 276.5 ps and skew 94.1 ps, over the 80 ps
+  limit, against 270.9 and 70.3 ps for release 1.1. The earliest sink is the same bridge flop in both
+  (``u_bridge/staging[13]``, 182.3 against 200.6 ps); the latest is a spare flop, ``spare_c163_sdfh_0``.
+- ``make converter-lanes`` on the global routes: every DAC lane outside the window at SS, −52.4 to −10.5 ps
+  against dac_fclk with hold slack down to −20.4 ps, against −33.6 to +8.8 ps (pass) for release 1.1.
+
+Cause of the second: the tree builder put ten spare flops, spread from x = 11.7 to 91.0 um along the die's south
+strip where no logic stands, on the leaf net that clocks the DAC port flops, which the tree stage then makes the
+forwarded clock's leaf (41 pins against 32 in release 1.1). The forwarding path was sized on that leaf
+(``flow/forward_size.tcl`` found no pair with positive slack at the placement estimate, −0.9 ps, where release 1.1 had
++2.4 ps). Commit 96743ba keeps the DAC leaf to the port flops and the forwarding path, moving any other register to
+the nearest other ``core_clk`` leaf, and puts grid clusters only where their grid cell holds logic. The first build was
+routed in detail anyway, as the metal-only ECO stage's test layout, and is not a release candidate.

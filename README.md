@@ -135,8 +135,9 @@ needs and does not ship; only its SIGNOFF PASS counts as signed off.
 | `make model-check` | checks the reference model's rotations against exact sine and cosine |
 
 The SDC sets no `set_max_transition -clock_path`, so the project has no clock-slew script of its own; sign-off's
-clocks check judges the clock-pin slew. `make signoff` was run whole once, from a clean clone of commit b656cec, for
-the release (run record "Release 1.0").
+clocks check judges the clock-pin slew. `make signoff` built release 1.0 whole, in one run from a clean
+clone of commit b656cec (run record "Release 1.0"), and release 1.1 in two runs in one clone: the layout at commit
+fb01a63 and, after the clone was brought to d3b33fe, the ECO and sign-off (run record "Release 1.1 runs").
 
 ## Testbench
 
@@ -215,42 +216,21 @@ It would matter only for a core reset shorter than 14 cycles.
 
 ## Open work
 
-- Release 1.1 is not made. Both release runs of the 1.1 flow built the same base layout byte for byte, one on a
-  machine of the same kind started anew, which took 4 h 40 min for `make final` against 1 h 48 min; a release run
-  there would take an estimated 7 h or more, not the under 4 h aimed at. The ECO now ends a start on DRT-1231 (a pin without an
-  access point), and `scripts/eco_round.sh` starts it again in a new session with the wires around that pin's cell
-  freed, twice at most, before it routes every signal net again. That restart has been run only with a stub in place of the router: the seeded ECO on the second run's layout was stopped in its second routing pass. The hand-off views,
-  `runs/signoff.csv` and the release record wait for a passing run, and every figure in the tables above is release
-  1.0's ([Release 1.1 runs](runs/release_1_1.rst)). On the working run the core_clk port registers sat up to 43.8 ps
-  from the mean (limit 50; 31.8 in release 1.0), and the worst data slew was 0.3179 ns against the 0.32 ns limit;
-  global route now repairs slew to 75% of the limit (commit f59c509).
-- The ECO stage now routes in detail only the nets it changed, those whose low-layer wires cross the changed
-  cells, and the nets on the cells beside them. On the working run it added 88 cells (23 for shift-mode hold, 65
-  for func hold), routed 2,785 of 119,849 nets again in 34 min to 0 markers, and took 43 min in all; with only the
-  first two kinds of net, the router stopped in its third pass with DRT-1231 on a pin of an untouched cell beside a
-  new one. Release 1.0 routed every signal net twice, about 1 h 25 min a round.
-- The base layout of the 1.1 flow still misses the release floors after detailed routing: on the second working
-  build 38 AHB inputs missed shift-mode hold at SS by up to 16.6 ps, from a step of the mean `scan_clk` arrival
-  between global routes and extraction whose cause is not found, and a few func inputs came out under 6 ps at FF.
-  The ECO's new-session restart after DRT-1231 ran once on a real layout and had not finished at landing
-  ([Hold by endpoint class before detailed routing](runs/hold_classes.rst)).
-- Hold buffers are not halved in the flow. The tree stage adds 2,646 (release 1.0: 2,847), the shift-mode repair
-  after it 621, and global route 463 in the working run; the scan links are the largest class (1,641 after the
-  tree), because the chains are stitched by place before the tree and a link between two leaves inherits their
-  skew. `flow/scan_reorder.tcl` reorders each chain by leaf arrival in the tree stage (`SCAN_REORDER=1`): in a trial
-  build from the same placement it cut the tree stage's hold buffers from 2,646 to 1,336 for 0.2% more placed wire,
-  and the global-route database held 2,239 hold buffers against 3,730. It is on in the flow since commit 57b5197;
-  the second working build had 1,921 hold buffers after the tree stage and 2,183 at global route, against 3,353 in
-  release 1.0 ([Hold by endpoint class before detailed routing](runs/hold_classes.rst)).
-- The gap of about 100 ps between the placement estimate and the global routes came mostly from reading the routes
-  without pin access; with access and the M6 estimate the second build's mean core_clk arrival was 291.7 ps at the
-  estimate and 296.9 ps on its global routes. The port-register offsets at sign-off were not measured on the new
-  builds.
-- `dfe_tx_data` still takes 195 hold buffers (6 to 7 a lane) at the tree stage, down from 287.
-- CI takes 31 min 32 s in a clean clone (commit 326d137), and 32 min 30 s in the CI run on a clean checkout of
-  commit b656cec, not the 20 minutes aimed at. Synthesis and placement
-  alone took 29 min in that run (synthesis 7 min 56 s, global placement 11 min 20 s), against 22 min 30 s for the
-  same steps in the clean-clone run of commit 00b3906, which took 27 min 14 s in all; the machine ran slower today
-  with nothing else on it. The checks after placement now run side by side in 2 min 30 s instead of one after
-  another in 4 min 50 s. Every check stays in.
+- Release 1.2 is not made; the tables above give release 1.1's figures, and the integration notes' per-port figures
+  are still release 1.0's. Release 1.2 adds spare cells for metal-only fixes and a metal-only ECO stage ([Release
+  1.2](runs/release_1_2.rst)). The first working build with spares missed the `core_clk` skew (94.1 ps at global
+  route against 70.3 ps for release 1.1) and the DAC lanes at global route, because the tree builder put ten spare
+  flops from an empty strip on the DAC port flops' leaf; commit 96743ba keeps that leaf to the DAC flops and puts
+  spares only where logic stands, and the second working build with it had not been routed at landing. The
+  sign-off record (`runs/signoff.csv`) for 1.2, the release run from a clean clone, the hand-off views and the
+  integration notes' 1.2 figures wait for it.
+- Detailed routing at 12 threads has not been run twice on one global-route database (`make route-again` is written
+  and not run), so that a clean clone rebuilds a layout byte for byte is shown only up to the tree stage.
+- Aims of release 1.1 that stay open: the `core_clk` port registers lie up to 40.04 ps from the mean at SS (aim 40,
+  limit 50; release 1.0 had 31.8 ps); 2,399 hold buffers in release 1.1 and 2,369 at global route in the first 1.2
+  build, against the aim of half of release 1.0's 3,353; the tree is still balanced on the placement estimate, and
+  the clock step between global routes and extraction that release 1.1 measured (run record "Release 1.1 runs") is not
+  folded into it.
+- CI took 25 min 50 s in a clean clone of commit c62b2a1, over the 20 minutes aimed at; synthesis and placement take
+  most of it.
 - The logic behind mutants 13 and 99 serves no function (see Testbench); removing it would change the frozen RTL.
