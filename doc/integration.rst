@@ -493,6 +493,20 @@ and not on a synchronizer's first stage, and the reset synchronizers are on no c
 An inverting chain delivers the complement of each bit shifted in. A full load takes 738 ``scan_clk`` cycles. The
 lengths come from the scan shift simulation named under Figures at the pins and can change with each layout.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 1.2 the layout holds spare cells for fixes that change metal and vias only. They stand in clusters of
+twelve, named ``spare_cNNN_KIND_I``: two INVx1, two NAND2x1, one each of NOR2x1, AO21x1, AO22x1, OA21x2 and XNOR2x1,
+one SDFHx1 scan flop, and one TIEHIx1 and one TIELOx1, all LVT. The clusters cover the standard-cell area where logic
+stands, with more at the control units (``u_ahb``, ``u_regs``, ``u_seq``, ``u_bridge``, ``u_capture`` and the analyzer
+bins' control), and none in the SRAM field or its channels. Each gate's inputs and each flop's D are tied to its
+cluster's TIELO, the gates' outputs are open, and every spare is fixed and marked don't-touch. The spare flops are in
+the scan chains of their domains and on the clock tree, so a fix can use one without clock wiring; they are counted
+in the chain lengths under Scan. A fix is written as a patch of new gates and changed connections and applied by the
+flow's metal-only ECO stage, which keeps every layer below M1 of the GDS unchanged. The spares' count, area share and
+distance from the logic are given in run record "Release 1.2", section Spare cells.
+
 Figures at the pins
 -------------------
 

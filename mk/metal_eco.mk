@@ -119,3 +119,15 @@ route-again:
 stage-md5:
 	@cd $(FLOW_WORK)/results/asap7/malatya_bist && md5sum base/*.odb base/1_2_yosys.v base/6_final.gds \
 		$(wildcard eco/*.odb eco/6_final.gds)
+
+# The GDS of a variant's final layout, by the flow's own step (make eco writes the eco variant's; this serves a base
+# layout that the metal-only stage takes as its input)
+.PHONY: final-gds
+final-gds:
+	$(STAGE_ORFS) FLOW_VARIANT=$(VARIANT) do-gds
+
+# The flow's final stage alone on a routed base variant, without make's check of the earlier stages' scripts (for a
+# working build that later flow changes would otherwise send back to the tree stage)
+.PHONY: finish-only
+finish-only:
+	$(STAGE_ORFS) finish
