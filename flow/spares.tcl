@@ -50,6 +50,9 @@ set ::spare_mix {
 set ::spare_pitch {16.2 15.12}
 # Keep-out around the SRAM field and the program banks, in um
 set ::spare_keepout 3.0
+# Ports whose neighbourhood holds no spare, and how far from their pins, in um (before the keep-out margin)
+set ::spare_port_keepouts {dac_* adc_*}
+set ::spare_port_reach 15.0
 # Extra clusters at the control units: unit (or bins, the analyzer bins' control registers) and count
 set ::spare_units {u_ahb 3 u_regs 3 u_seq 6 u_bridge 4 u_capture 3 bins 4}
 # The analyzer bins' control registers, which weight the bins' extra clusters
@@ -69,7 +72,7 @@ proc spare_kind {name} {
 }
 
 # Boxes {x1 y1 x2 y2} in database units that hold no spare: the SRAM field's macros with the channels between them,
-# and the other macros, each with the keep-out margin
+# the other macros and the converter ports' pins with their reach, each with the keep-out margin
 proc spare_keepouts {} {
     set block [ord::get_db_block]
     set margin [dbu $::spare_keepout]
@@ -97,6 +100,32 @@ proc spare_keepouts {} {
         utl::error FLW 1007 "no SRAM field macro placed"
     }
     lappend boxes $field
+
+    # The converter ports: their port flops and lane buffers stand beside the pins and are matched against the
+    # forwarded dac_fclk and the ADC lane clock, so no spare takes room there. On the second release 1.2 build, with
+    # clusters beside the DAC pins, the forwarding path could not be sized to a positive lane slack at the placement
+    # estimate (-2.4 ps; release 1.1 +2.4 ps).
+    foreach pattern $::spare_port_keepouts {
+        set ports {}
+        foreach bterm [$block getBTerms] {
+            if {[string match $pattern [$bterm getName]]} {
+                set box [$bterm getBBox]
+                if {$ports eq {}} {
+                    set ports [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                } else {
+                    lassign $ports x1 y1 x2 y2
+                    set ports [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+                        [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+                }
+            }
+        }
+        if {$ports eq {}} {
+            utl::error FLW 1008 "no port matches $pattern for the spares' keep-out"
+        }
+        lassign $ports x1 y1 x2 y2
+        set reach [dbu $::spare_port_reach]
+        lappend boxes [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+    }
     return [lmap box $boxes {
         lassign $box x1 y1 x2 y2
         list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]

@@ -9,7 +9,8 @@
 #
 # Fails when a kind of the mix has no spare, when the spares' share of the logic-cell area lies outside
 # SPARE_SHARE_PCT (default "1 2"), or when a logic cell outside the field has no spare of some kind within
-# SPARE_MAX_UM (default 20). SPARE_DROP=kind leaves that kind's spares out of the reading: the bad-input run.
+# SPARE_MAX_UM (default 32, which covers the cells beside the converter pins, where flow/spares.tcl puts no spare).
+# SPARE_DROP=kind leaves that kind's spares out of the reading: the bad-input run.
 
 import os
 import re
@@ -28,7 +29,7 @@ def main():
         return 2
     database_path, report_path = sys.argv[1:3]
     low, high = (float(value) for value in os.environ.get("SPARE_SHARE_PCT", "1 2").split())
-    max_um = float(os.environ.get("SPARE_MAX_UM", "20"))
+    max_um = float(os.environ.get("SPARE_MAX_UM", "32"))
     drop = os.environ.get("SPARE_DROP", "")
 
     import odb
