@@ -164,3 +164,19 @@ forwarded clock's leaf (41 pins against 32 in release 1.1). The forwarding path 
 +2.4 ps). Commit 96743ba keeps the DAC leaf to the port flops and the forwarding path, moving any other register to
 the nearest other ``core_clk`` leaf, and puts grid clusters only where their grid cell holds logic. The first build was
 routed in detail anyway, as the metal-only ECO stage's test layout, and is not a release candidate.
+
+Metal-only ECO trial, first attempt
+-----------------------------------
+
+On the first working build's routed base layout (detailed route at 12 threads: 46 min 29 s, 0 violations, 39.4 GB
+peak; final stage and GDS by ``make finish-only`` and ``make final-gds VARIANT=base``), ``make metal-eco
+METAL_INPUT=base`` with ``trials/id_version/id_version.patch`` mapped the three new gates onto ``spare_c071_ao21_0``,
+``spare_c071_nand2_0`` and ``spare_c157_oa21_0`` (0.6 to 1.1 um from their nets' pins), moved the two response
+flops' D pins, and found all 291,263 instances unchanged. Nine nets changed. The route of those nine stopped with
+DRT-1231 (a pin without an access point); the stage's fallback then routed all 118,062 signal nets again in the same
+session and ended after 64 passes with 634 markers, so the stage stopped (FLW-1026) and wrote no layout. The XOR on
+a real ECO, its bad-input run on a resized cell and the equivalence proof of the patched netlist
+(``make metal-eco-xor-bad``, ``make trial-equiv``) could therefore not run, and failed as not run. The stage's
+fallback in the same session repeats what ``flow/eco.tcl`` records for its own in-session restart after DRT-1231
+(hundreds of markers on untouched wires); the next attempt must start the fallback in a new session, as
+``scripts/eco_round.sh`` does, or hold the untouched nets' wires. Open.
