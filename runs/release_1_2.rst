@@ -180,3 +180,14 @@ a real ECO, its bad-input run on a resized cell and the equivalence proof of the
 fallback in the same session repeats what ``flow/eco.tcl`` records for its own in-session restart after DRT-1231
 (hundreds of markers on untouched wires); the next attempt must start the fallback in a new session, as
 ``scripts/eco_round.sh`` does, or hold the untouched nets' wires. Open.
+
+Second and third working builds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second build (commit 96743ba, in a separate worktree from the first build's floorplan) placed 165 clusters (13
+grid points without logic left out). Its tree stage moved 13 registers off the DAC leaf (12 spare flops and one FIFO
+flop), leaving 31 pins on it, but ``flow/forward_size.tcl`` still found no forwarding pair with positive lane slack at
+the placement estimate (best −2.4 ps of hold at SS). Clusters stood beside the DAC pins, where the port flops and lane
+buffers are placed, so commit d518acc keeps spares 15 um away from the converter pins; ``make spares`` then bounds
+the distance at 32 um. The second build was stopped in its tree stage, and the third (commit d518acc) in its tree
+stage at 01:45 to leave memory for the metal-only ECO's router. No build with both fixes has reached global route.
