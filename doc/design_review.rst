@@ -166,7 +166,7 @@ and the grid departed from the first plan.
      - serious
      - The block takes 2.5% and the top level 0.5% of the 3% on each rail, at sign-off's analysis corner (Malatya-BIST
        specification, section Power grid).
-     - sign-off ``ir`` on the routed layout, read against 2.5%
+     - sign-off ``ir`` on the routed layout, judged against 2.5%
      - closed
    * - R18
      - The ``core_clk`` insertion estimate had no margin, and its segments did not add up.

@@ -296,17 +296,18 @@ The drops of the two levels add, so the chip's static budget is shared:
      - At 0.7 V
      - From and to
    * - Chip, in all
-     - 5%
-     - 35 mV
+     - 3% on each rail
+     - 21 mV
      - package to the worst cell or macro pin
    * - Block
-     - 3%
-     - 21 mV
+     - 2.5%
+     - 17.5 mV
      - ideal supplies at its bump pads to its worst cell or macro pin
    * - Top level
-     - 2%
-     - 14 mV
-     - package, through the bumps and your metal, to the block's pads, at about 200 mA on each rail per instance
+     - 0.5%
+     - 3.5 mV
+     - package, through the bumps and your metal, to the block's pads, at about 200 mA on each rail per instance, so
+       at most about 17.5 mOhm
 
 Dynamic drop is outside both shares and is not analysed at either level.
 

@@ -211,7 +211,8 @@ minimum length. Each enters a two-stage synchronizer of its own domain, which as
 reset in step with its clock, because ASAP7 scan flops have no asynchronous reset. While a domain's synchronized reset is asserted, every
 clock gate in that domain is held open, so that every register behind a gate sees reset edges. The minimum lengths
 cover the synchronizers, the gate latency, four gated edges, the copy of the reset that crosses to the other FIFO
-side, and the handshake with the AHB front end.
+side, and the handshake with the AHB front end. ``core_rst_n`` alone also starts the FIFO write side, so ``adc_rst_n``
+need not be asserted at power-up.
 
 After ``core_rst_n`` rises, the core is ready once its ready flag has crossed to ``hclk``, within 6 ``hclk`` cycles.
 Until then every AHB transfer ends with ERROR. A transfer that is in progress when the core enters reset ends with
@@ -220,10 +221,10 @@ ERROR, unless the core had already completed it, in which case it may end OKAY. 
 a transfer in progress at the fall is ERROR. A read that ends OKAY returns the data read before the reset. A write
 that ends with ERROR here may or may not have taken effect before the reset.
 
-``hresetn`` is sampled by the AHB front end as a synchronous reset. While it is low, ``hreadyout`` is 1, ``hresp`` is
-OKAY and nothing reaches the core. A transfer in its address phase in the first cycle after ``hresetn`` rises is
-accepted and completes normally. A transfer that the core had already received when ``hresetn`` fell is completed
-in the core, and its response is lost.
+``hresetn`` is sampled by the AHB front end as a synchronous reset. From the first ``hclk`` edge at which ``hresetn``
+is low until it rises, ``hreadyout`` is 1, ``hresp`` is OKAY and nothing reaches the core. A transfer in its address
+phase in the first cycle after ``hresetn`` rises is accepted and completes normally. A transfer that the core had
+already received when ``hresetn`` fell is completed in the core, and its response is lost.
 
 Mission mode
 ------------
@@ -240,7 +241,9 @@ The receive path has no latency limit.
 In BIST mode ``dac_data`` carries the tone mixer output and ``dac_valid`` is 1 for the DAC cycles that carry samples
 of a step. In a gap between steps, and after the last step, ``dac_valid`` is 0 and ``dac_data`` is 0. A write to
 ``CTRL.MISSION`` switches the DAC source at the second core edge after the write commits in the core domain, with
-no cycle of mixed lanes. The sequencer, bins and capture run in either mode.
+no cycle of mixed lanes. When ``core_rst_n`` falls in BIST mode, the DAC pins carry the DFE words from the fifth or
+sixth ``core_clk`` edge after the fall, and until then the step's tone samples or 0. The sequencer, bins and capture
+run in either mode.
 
 Address map
 -----------
@@ -281,14 +284,14 @@ row *r* mod 256 of result bank *r* / 256, and its Q word the same row of result 
 
 **Memory writes.** A write to a low half is held in one staging register shared by all memories and writes no
 SRAM. A write to a high half writes the whole word, its high half from this write and its low half from the staging
-register. The staging register keeps its value after the commit and resets to 0. A high-half write with no
-low-half write before it therefore commits the last staged value.
+register. The staging register keeps its value after the commit. It resets to 0 at ``core_rst_n``, and ``hresetn``
+leaves it. A high-half write with no low-half write before it therefore commits the last staged value.
 
 **Program bank locks.** A write, low or high half, to the bank that the sequencer is running, or to a bank that is
 marked loaded, ends with ERROR and changes nothing. Reads of every bank are always allowed.
 
-**Writes to read-only areas** (capture, results) end with ERROR. A write to a read-only register is ignored and ends
-OKAY.
+**Writes to read-only areas** (capture, results) end with ERROR and change nothing, the staging register included. A
+write to a read-only register is ignored and ends OKAY.
 
 **Conflicts.** The unit that owns a memory has priority: the sequencer for the program bank it reads, the capture
 unit for the capture banks, and the result writer for the result banks. An AHB access to that memory waits for a
@@ -296,6 +299,10 @@ free cycle, and is never refused for a conflict. The sequencer reads one word pe
 step, the capture unit writes every second cycle, and the result writer writes ``N_BINS`` cycles per step, so an
 AHB access waits at most 4 core cycles. An AHB read of a word in the same cycle as its owner writes it returns
 either the old or the new word: the order is free.
+
+**Wait states.** With ``hclk`` at 250 MHz and ``core_clk`` at 1.0 GHz, a register transfer takes at most 6 ``hclk``
+wait states and a memory transfer at most 8, the wait for a free cycle included. A transfer that meets a core reset
+can take longer, and its number of wait states is free.
 
 Registers
 ---------
@@ -362,12 +369,15 @@ reset does not change them.
      - ``GAIN``
      - RW
      - 0
-     - [15:0] DAC output gain
+     - [15:0] DAC output gain, unsigned. The DAC pins carry samples at a new gain from the sixth core edge after the
+       write commits.
    * - 0x28
      - ``RESULT_BASE``
      - RO
      - 0
      - [9:0] the result index of the current step's bin 0
+
+After a stop, ``STEP`` and ``RESULT_BASE`` keep the last step's values until ``START``.
 
 ``irq`` is 1 while any ``IRQ_STATUS`` bit with its ``IRQ_ENABLE`` bit set is 1. It follows a change in the core
 domain within 4 ``hclk`` cycles.
@@ -408,7 +418,8 @@ A write to ``CMD`` acts on the bits that are 1, in this order: ``STOP``, ``UNMAR
      - clears both marks, unlocking both banks
      - ignored
    * - ``START``
-     - starts a sweep at step 0 of bank ``START_BANK``, result index 0
+     - starts a sweep at step 0 of bank ``START_BANK``, result index 0, whose cycle *T* begins at the eighth core edge
+       after the write commits
      - ignored
    * - ``ARM_CAPTURE``
      - starts a capture now, unless one is running
@@ -461,7 +472,8 @@ the step is the word that the sample FIFO delivers to the core in cycle *T* + *n
 The sequencer reads the next step's words during the current step. After step 31 of a bank the next step is step 0
 of the other bank, if that bank is marked. The sequencer reads it only after it has seen the mark, so a mark written
 late costs a gap and runs the new contents. When the sequencer moves to the other bank, it unlocks the bank that it
-left and clears the new bank's mark, which stays locked because it runs.
+left and clears the new bank's mark, which stays locked because it runs. The move takes effect when step 0 of the new
+bank starts.
 
 The sweep stops (``RUNNING`` = 0, ``SWEEP_END`` set, both marks cleared, both banks unlocked) when:
 
@@ -474,13 +486,15 @@ The sweep stops (``RUNNING`` = 0, ``SWEEP_END`` set, both marks cleared, both ba
 When a step ends with a stop, the tones stop at once and ``dac_valid`` falls (in BIST mode) ``TX_LATENCY`` cycles
 later. If several causes meet at one step end, the lowest cause number is reported. A stop for causes 1 to 3 is
 decided when the step ends and takes effect when the step's last result is written, about 16 + ``N_BINS`` cycles
-later. Until then ``RUNNING`` stays 1, ``START`` is ignored and ``STOP`` gives cause 4. After ``STOP``, the results
+later. Until then ``RUNNING`` stays 1, ``START`` is ignored and ``STOP`` gives cause 4. ``STOP_CAUSE`` changes when
+the stop takes effect. After ``STOP``, the results
 of steps that had already ended are still written, up to 18 cycles later, so ``STEPS_WRITTEN`` can rise after
 ``RUNNING`` falls. A ``START`` in that window drops those writes. ``START`` clears the mark of ``START_BANK``.
 
 **Same-cycle order.** A ``MARK`` write is judged against the bank that runs in the cycle it commits. In the cycle in
-which the sequencer moves to a bank, the move's clear wins over a ``MARK`` of that bank. In the cycle of a stop, a
-``MARK`` write wins over the stop's clear. A hardware event wins over an RW1C clear of the same bit in the same
+which the sequencer moves to a bank, the move's clear wins over a ``MARK`` of that bank. In the cycle of the move the
+bank being left still runs, so a ``MARK`` of it has no effect. In the cycle of a stop, a ``MARK`` write wins over the
+stop's clear. A hardware event wins over an RW1C clear of the same bit in the same
 cycle (``IRQ_STATUS``, ``OVERFLOW``, ``UNDERFLOW``), and the last write of a capture wins over the clear of
 ``CAPTURE_DONE`` by ``ARM_CAPTURE``.
 
@@ -500,7 +514,7 @@ Result word
      - 0
    * - 63
      - ``FAULT``: a word in the dwell had its valid bit at 0, or the first word of a new FIFO run lies between word 0
-       and the last dwell word
+       and the last dwell word, both included
 
 A word with its valid bit at 0 adds zero to the accumulators. You can compare bits 55:48 of two results to tell
 whether they come from the same FIFO run, since only then is their loop phase the same.
@@ -510,10 +524,11 @@ Capture
 
 ``ARM_CAPTURE``, or a step whose ``CAPTURE`` flag is set, starts a capture, unless one is running. From a command,
 the first captured FIFO word is the one delivered in the core cycle after the ``CMD`` write commits in the core. From a
-step flag, it is that step's first accumulated word (word settle). The capture unit packs two consecutive FIFO words
-*w* (earlier) and *w'* into capture word *j*, for *j* = 0 to 2,047, and sets ``CAPTURE_DONE`` and
-``CAPTURE_END`` after the last write. ``CAPTURE_BUSY`` is 1 from the start to the last write. ``ARM_CAPTURE`` clears
-``CAPTURE_DONE``.
+step flag, it is that step's first accumulated word (word settle). A ``STOP`` before a step's word settle cancels
+that step's flag capture. The capture unit packs two consecutive FIFO words *w* (earlier) and *w'* into capture word
+*j*, for *j* = 0 to 2,047, and sets ``CAPTURE_DONE`` and ``CAPTURE_END`` after the last write. ``CAPTURE_BUSY`` is
+1 from the start to the last write. ``ARM_CAPTURE`` clears ``CAPTURE_DONE``. A step flag leaves ``CAPTURE_DONE`` as
+it is. ``CAPTURE_BUSY`` and ``CAPTURE_END`` follow a flag capture.
 
 .. list-table::
    :header-rows: 1
@@ -534,8 +549,8 @@ step flag, it is that step's first accumulated word (word settle). The capture u
 Sample FIFO
 -----------
 
-Every ``adc_fclk`` cycle after ``adc_rst_n`` ends, the ADC port writes one 29-bit word (``adc_valid`` in bit 28,
-``adc_data`` in bits 27:0) into a 16-entry FIFO. The read side starts once its synchronized view of the write
+Every ``adc_fclk`` cycle after the write side leaves reset, the ADC port writes one 29-bit word (``adc_valid`` in
+bit 28, ``adc_data`` in bits 27:0) into a 16-entry FIFO. The read side starts once its synchronized view of the write
 pointer shows 6 or more words, and then delivers one word each core cycle. Before it starts, the core sees words
 with the valid bit at 0 and samples at 0.
 
@@ -551,14 +566,14 @@ with the valid bit at 0 and samples at 0.
    * - read while the read side sees the FIFO empty
      - an all-zero word is delivered, ``READING`` stays 1, ``UNDERFLOW`` and ``FIFO_ERROR`` set
    * - ``adc_rst_n`` or ``core_rst_n``
-     - both sides restart from empty; the read side starts again at 6
+     - both sides restart from empty, and ``READING`` = 0 until the read side starts again at 6 words
 
 Overflows less than about 4 ``adc_fclk`` cycles apart set ``OVERFLOW`` once. ``START_COUNT`` and ``START_LEVEL`` are
 reset only by ``core_rst_n``, so they count across ADC resets. With both clocks at the same frequency, neither
 overflow nor underflow occurs in normal operation. The FIFO delay
 can differ by one cycle from one start to the next, so the loop phase that a bin measures holds only within one FIFO
-run. ``START_LEVEL`` reads 6 after practically every start and does not show that change; ``START_COUNT`` and the
-result words' copy of it do.
+run. ``START_LEVEL`` reads 6, or 7 where the write pointer's synchronizer resolved a write one cycle late, and does not
+show that change. ``START_COUNT`` and the result words' copy of it do.
 
 Sample arithmetic
 -----------------

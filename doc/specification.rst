@@ -70,8 +70,10 @@ Design
      - 
      - datapath blocks and the wrappers around kit cells and macros
 
-``N_BINS`` is planned at 2 and may be set from 1 to 3. It is set once, after the trial synthesis, to bring the placed
-cell count nearest 50,000. Every other size is fixed.
+``N_BINS`` is planned at 2 and may be set from 1 to 3. It is set once, after the trial synthesis, to the smallest
+count at which a 4,096-sample dwell measures two bins in 2,048 cycles, which is 2. One bin would come nearer the
+planned 50,000 cells (about 96,800 in the trial synthesis), but it would need two dwells for the same two bins. Every
+other size is fixed.
 
 **Tone path.** Each tone NCO gives the phases of the two samples of a cycle and advances by twice the increment. A
 CORDIC pipeline rotates the vector (amplitude, 0) by the phase. The rotation directions are recoded from the phase
@@ -222,9 +224,10 @@ read-side start to the next. It can differ by one cycle from one run to the next
 
 ``START_COUNT`` in ``FIFO_STATUS`` counts read-side starts, and every result word carries its value at the end of the
 dwell. You can compare the phases of two results only when their copies match. ``START_LEVEL`` is kept, but it reads
-6 after practically every start and does not show the change. A result's ``FAULT`` bit is set when a word in the dwell
-had its valid bit at 0, or when the FIFO read side restarted between *T* and the end of the dwell. An ADC reset
-during a dwell thus gives a result marked as faulty rather than one that looks good.
+6, or 7 where the write pointer's synchronizer resolved a write one cycle late, and does not show the change. A
+result's ``FAULT`` bit is set when a word in the dwell had its valid bit at 0, or when the FIFO read side restarted
+between *T* and the end of the dwell. An ADC reset during a dwell thus gives a result marked as faulty rather than
+one that looks good.
 
 Clocks and resets
 -----------------
@@ -333,9 +336,9 @@ A reset of one domain alone does the following:
   the FIFO write side, so the FIFO restarts from empty. SRAM contents are kept. The mission path keeps passing DFE
   samples to the DAC, because its registers have no reset and ``CTRL.MISSION`` resets to 1. The AHB front end ends
   every transfer with ERROR until the core's ready flag has crossed to ``hclk`` after release.
-- ``adc_rst_n`` resets the ADC lane flops and the FIFO write side, and through its copy the FIFO read side. The core
-  sees words with valid 0 until the read side starts again at 6 words. A sweep goes on, and a result whose dwell
-  spans the restart has ``FAULT`` set.
+- ``adc_rst_n`` resets the FIFO write side, and through its copy the FIFO read side. The core sees words with
+  valid 0 until the read side starts again at 6 words. A sweep goes on, and a result whose dwell spans the restart
+  has ``FAULT`` set.
 - ``hresetn`` resets the AHB front end only. While it is low, ``hreadyout`` is 1 and nothing reaches the core. A
   transfer that the core had already received completes there. The front end's acknowledge synchronizer has no reset,
   so after release the front end waits for the core to drop its acknowledge before it raises a new request. The
@@ -565,8 +568,7 @@ it. The block takes 2.5%, from ideal supplies at its bump pads to the worst cell
 takes 0.5%, from the package through the bumps to the block's pads. At sign-off's analysis corner (TT, 0.7 V) these
 are 17.5 mV and 3.5 mV, so the top level must feed the block's current of about 200 mA on each rail through at most
 17.5 mOhm. Since the dynamic current scales with the supply, the fractions change little at SS. Sign-off judges the
-block against the whole 3%, and the block's own share is read from the same figure. Dynamic drop is outside both
-shares and is not analysed at either level.
+block against its 2.5%. Dynamic drop is outside both shares and is not analysed at either level.
 
 The cells draw what the workload run's activity gives. The requirement gives 3 mW for each 256x64 macro and 2 mW
 for each 128x64 macro. Sign-off adds these to each macro's Liberty power at that activity (2.8 mW for a 256x64), so

@@ -68,7 +68,7 @@ compared with it.
 | Outline | 1.5:1, long edges north and south | 271.62 × 182.52 um die, 49,576.1 um2 | sign-off goals | frozen |
 | SLVT share | ≤ 28% of cells | 13.09% | `make vt-share` | met |
 | Routing | no overflow, no DRC marker | overflow 0; 0 router markers after one detailed route, no ECO route; 0 opens, 0 shorts | flow, sign-off | met |
-| Static IR drop | ≤ 3% per rail for the chip, 2.5% of it for the block | VSS 1.96%, VDD 2.22% at 143.7 mW | sign-off | met |
+| Static IR drop | ≤ 2.5% per rail (sign-off's limit for the block, its share of the chip's 3%) | VSS 1.96%, VDD 2.22% at 143.7 mW | sign-off | met |
 | Dwell | two-bin 4,096-sample step in ≤ 2,112 cycles | at most 2,109 (bench, workload run) | sign-off bench | met |
 | Mission latency | ≤ 3 cycles, DFE pins to DAC pins | 3 (bench, mission run) | sign-off bench | met |
 | Bench | every run passes | 9 of 9 runs, with the DAC pin check in each | sign-off bench | met |
