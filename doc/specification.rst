@@ -339,7 +339,8 @@ A reset of one domain alone does the following:
 - ``adc_rst_n`` resets the FIFO write side, and through its copy the FIFO read side. The core sees words with
   valid 0 until the read side starts again at 6 words. A sweep goes on, and a result whose dwell spans the restart
   has ``FAULT`` set.
-- ``hresetn`` resets the AHB front end only. While it is low, ``hreadyout`` is 1 and nothing reaches the core. A
+- ``hresetn`` resets the AHB front end only. From the first ``hclk`` edge at which it is low until it rises,
+  ``hreadyout`` is 1, ``hresp`` is OKAY and nothing reaches the core. A
   transfer that the core had already received completes there. The front end's acknowledge synchronizer has no reset,
   so after release the front end waits for the core to drop its acknowledge before it raises a new request. The
   first transfer after release is accepted and may be extended by wait states. ``irq`` keeps following the core, since
