@@ -41,8 +41,8 @@ metal-eco:
 	@test -f $(INPUT_RESULTS)/6_final.gds || { echo "metal-eco: $(INPUT_RESULTS)/6_final.gds is missing"; exit 1; }
 	$(METAL_ORFS) vars
 	PROJECT_DIR=$(PROJECT_DIR) FLOW_VARS=$(METAL_OBJECTS)/vars.tcl DATABASE=$(INPUT_RESULTS)/6_final.odb \
-		PATCH=$(abspath $(METAL_PATCH)) METAL_RECORD=$(METAL_REPORTS)/metal_eco.txt \
-		$(ECO_OPENROAD) flow/metal_eco.tcl
+		PATCH=$(abspath $(METAL_PATCH)) METAL_RECORD=$(METAL_REPORTS)/metal_eco.txt METAL_OBJECTS=$(METAL_OBJECTS) \
+		METAL_OPENROAD="$(ECO_OPENROAD)" scripts/metal_eco_round.sh
 	$(METAL_ORFS) do-6_report do-gds
 	cp $(METAL_RESULTS)/6_1_fill.sdc $(METAL_RESULTS)/6_final.sdc
 	$(MAKE) --no-print-directory metal-eco-xor

@@ -115,11 +115,14 @@ kind, measured from the centre of the pins that its nets already have; free mean
 cluster's tie-low net and its output is open. The stage stops if any instance is added, removed, moved, flipped or
 given another master, before routing and again after it.
 
-The wires of every net whose pins changed are destroyed (the cluster's tie-low net among them), the nets are routed
-globally from the stored guides and then in detail with the flow's settings at 12 threads. If the router stops with
-DRT-1231 or leaves markers, the stage routes every signal net again from its guides, keeping the clock and
-don't-touch nets' wires, and its record says so. The result is extracted, and both modes are timed with sign-off's
-constraints at SS, TT and FF, one corner to a session.
+The wires of every net whose pins changed are destroyed (the cluster's tie-low net among them), and so are those of
+the signal nets whose M1 to M3 wires cross a taken spare grown by 1 um, or that have a pin on a cell there. The nets
+are routed globally from the stored guides and then in detail with the flow's settings at 12 threads. If the router
+stops with DRT-1231, ``scripts/metal_eco_round.sh`` starts the stage again in a new session with the nets around the
+pin's cell (grown by 2 um) freed too, twice at most. After that, or if the changed nets' route leaves markers, a new
+session routes every signal net again from its guides, keeping the clock and don't-touch nets' wires, and the record
+says so. The result is extracted, and both modes are timed with sign-off's constraints at SS, TT and FF, one corner to
+a session.
 
 ``make metal-eco-xor`` then compares the input's GDS with the ECO's on every base layer. The router's VIA12 puts its
 lower enclosure on M1 at each pin it reaches (the routed DEF of release 1.1 has 386,461 M1 segments at VIA12), so M1

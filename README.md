@@ -119,7 +119,7 @@ needs and does not ship; only its SIGNOFF PASS counts as signed off.
 | `make signoff` | every level from a clean checkout to GDS and the ECO stage, then `signoff run` whole on the `eco` variant and the checks below on its layout (`scripts/signoff.sh`); `SIGNOFF_RECORD=1` adds `--record`, which writes `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` adds `--release`; the sign-off command takes the two only in runs of their own, so a release records first and commits the file |
 | `make scan-guard-bad` | the scan reorder's check that every functional pin and port keeps its driver (`flow/scan_guard.tcl`), run on a placed database with one scan output buffer moved the way the reorder of commit 0bdaf4d moved it; passes only if the check stops |
 | `make spares SPARE_DB=...` | the spare cells of a database (placed unless named): count by kind, area share of the logic cells (1 to 2%), the worst distance from a logic cell outside the SRAM field to a spare of each kind (at most 32 um), utilization with and without the spares (`scripts/spare_report.py`); `spares-bad` must see it fail with one kind left out |
-| `make metal-eco METAL_PATCH=...` | the metal-only ECO stage on the final layout of `METAL_INPUT` (default eco), into the `metal` variant: maps the patch's new gates onto the nearest free spares, changes only connections, routes the changed nets (every signal net only as a named fallback), extracts and times both modes at SS, TT and FF (`flow/metal_eco.tcl`), writes the GDS and runs `metal-eco-xor` |
+| `make metal-eco METAL_PATCH=...` | the metal-only ECO stage on the final layout of `METAL_INPUT` (default eco), into the `metal` variant: maps the patch's new gates onto the nearest free spares, changes only connections, routes the changed nets with the wires over and beside the spares taken, starting again in a new session after DRT-1231 with the wires around the pin freed too, and routing every signal net again from its guides in a new session only as the named fallback (`scripts/metal_eco_round.sh`), extracts and times both modes at SS, TT and FF (`flow/metal_eco.tcl`), writes the GDS and runs `metal-eco-xor` |
 | `make metal-eco-xor` | every base layer below M1, named from the kit's layer map, equal by XOR between the input's GDS and the ECO's (`scripts/gds_xor.py`); `metal-eco-xor-bad` resizes one cell in a copy of the ECO's database, streams it to GDS and must see the XOR fail |
 | `make trial-synth`, `make trial-patch-search`, `make trial-equiv` | the metal-only ECO trial in `trials/id_version` (ID version 0x01 to 0x02): synthesis of the trial RTL into `build/trial`, the search for the patch's nets by simulating both syntheses of the register bank (`scripts/eco_signatures.py`), and sign-off's equiv and rtl checks on the patched layout against the trial |
 | `make route-again`, `make stage-md5` | the global-route database routed in detail again at `ROUTE_CORES` into the `reroute` variant, with both routes' MD5 sums; the MD5 sum of every stage's database |
