@@ -376,6 +376,18 @@ proc free_wires {reroute} {
 if {$reroute ni {changed all}} {
     utl::error FLW 1030 "METAL_REROUTE $reroute is neither changed nor all"
 }
+# Take the filler and decap cells out for the router, as the flow routes before it places them
+# With them in, the router saw spacing and short markers at cell pins over the whole die. They go back after routing
+# with their names, masters, places and orientations, so the base layers stay as they were.
+set fillers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+            [$inst getPlacementStatus]]
+        odb::dbInst_destroy $inst
+    }
+}
+note "[llength $fillers] filler and decap cells taken out for routing"
 set freed [free_wires $reroute]
 note "changed nets: [dict size $changed_nets] ([join [lsort [dict keys $changed_nets]] {, }])"
 
@@ -493,6 +505,16 @@ if {$marker_count > 0} {
 }
 set antennas [check_antennas]
 note "nets over the antenna rules: $antennas"
+
+# Put the filler and decap cells back
+foreach filler $fillers {
+    lassign $filler name master_name x y orient status
+    set inst [odb::dbInst_create $block [$db findMaster $master_name] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+}
+note "[llength $fillers] filler and decap cells put back"
 global_connect
 
 # Still only connections changed, after the router

@@ -184,6 +184,26 @@ fallback in the same session repeats what ``flow/eco.tcl`` records for its own i
 (hundreds of markers on untouched wires); the next attempt must start the fallback in a new session, as
 ``scripts/eco_round.sh`` does, or hold the untouched nets' wires. Open.
 
+Metal-only ECO trial, second attempt
+------------------------------------
+
+On the fourth working build's routed base layout, ``make metal-eco METAL_INPUT=base`` (commit a248086, with the
+spares' neighbours freed and restarts in new sessions) mapped the patch onto ``spare_c060_ao21_0``,
+``spare_c060_nand2_1`` and ``spare_c142_oa21_0`` (0.8, 0.6 and 2.2 um from their nets' pins), found all 291,625
+instances unchanged, and destroyed the wires of 145 nets: the 9 changed nets and 136 signal nets over or beside the
+three spares. Global routing took 36 s. The detailed router's pin access and track assignment then ran over the whole
+die, and its first pass, also over the whole die (15 min at 12 threads, 39.2 GB), left 866 markers: 635 metal
+spacing markers on M1 and M2, 89 shorts, 60 end-of-line keep-out markers, and the rest on cuts. The markers grew
+stepwise while the pass reached 30, 60, 80 and 100% of the die, so they lie in several places, not only at the three
+spares. The run was stopped in its second pass, at 694 markers, since at that rate it could not end in the session.
+
+A second start took the 165,375 filler and decap cells out before routing and put them back after it, as the flow
+itself routes before placing them. It left exactly the same 866 markers after the first pass (same counts on every
+layer), so the filler cells are not the cause, and was stopped at 743 markers in its second pass. The cause is not
+known yet. The markers must be read from a database written after the first pass, and the route of the changed nets
+alone, with every other net held as special wiring (the DEF method in the sign-off tool's notes on closing), is the
+next attempt. The XOR on a real ECO, its bad-input run and the trial's equivalence proof did not run again.
+
 Second and third working builds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -194,3 +214,75 @@ the placement estimate (best −2.4 ps of hold at SS). Clusters stood beside the
 buffers are placed, so commit d518acc keeps spares 15 um away from the converter pins; ``make spares`` then bounds
 the distance at 32 um. The second build was stopped in its tree stage, and the third (commit d518acc) in its tree
 stage at 01:45 to leave memory for the metal-only ECO's router. No build with both fixes has reached global route.
+
+Fourth working build
+~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit 2d5e2dd (both fixes, and the limits file with the block's 2.5% of static IR drop), with an
+empty ``build`` linked to a folder under /var/cache, ran ``make signoff SIGNOFF_RECORD=1`` from 22:18 UTC on 29
+December 2026, with nothing else heavy beside it. Stage times at 8 threads (detailed routing at 12), from the flow's
+own log table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+   * - floorplan (``2_1``)
+     - 1 min 43 s
+     - 1.1 GB
+   * - global placement (``3_3``)
+     - 10 min 42 s
+     - 2.1 GB
+   * - resizing and detailed placement (``3_4``, ``3_5``)
+     - 7 min 21 s
+     - 1.6 GB
+   * - clock tree and its repairs (``4_1``)
+     - 14 min 1 s
+     - 2.8 GB
+   * - global route and its repairs (``5_1``)
+     - 11 min 55 s
+     - 3.4 GB
+   * - detailed route (``5_2``)
+     - 56 min 29 s
+     - 39.1 GB
+
+``make spares`` on ``3_place.odb``: 160 clusters, 1,920 cells, 207.62 um² against 15,651.34 um² of logic cells
+(1.33%); utilization 52.93% with the spares and 52.49% without. The worst distance from a logic cell outside the SRAM
+field to a spare of each kind is 30.1 to 31.4 um, within the 32 um that the report holds since the converter-pin
+keep-out. The tree stage moved ten registers off the DAC leaf (eight spare flops and two FIFO flops), which kept 31
+pins. ``flow/forward_size.tcl`` again found no forwarding pair with positive lane slack at the placement estimate:
+best HB4xp67 and HB1xp67 (SLVT) at −1.9 ps of hold at SS. Detailed routing ended with 0 violations (25,807 after the first pass, 12 after the fourth, 0 after the next).
+
+The ECO round's judgement of the routed base layout, on its extracted parasitics, one corner to a session:
+
+.. code-block:: text
+
+   eco: before slow func  setup WNS     10.9 ps TNS        0.0 ps, hold WNS    -21.4 ps TNS     -446.4 ps
+   eco: before fast func  setup WNS      9.7 ps TNS        0.0 ps, hold WNS     -1.9 ps TNS       -7.6 ps
+   eco: before slow shift setup WNS    768.4 ps TNS        0.0 ps, hold WNS      6.0 ps TNS        0.0 ps
+   eco: before fast shift setup WNS    839.1 ps TNS        0.0 ps, hold WNS      5.6 ps TNS        0.0 ps
+
+``make converter-lanes`` on the same layout and parasitics put every DAC lane outside its window at SS:
+
+.. code-block:: text
+
+   converter_lanes: slow worst DAC lanes: earliest -53.4 ps (dac_data[24]), latest -0.9 ps (dac_data[1]), limit 40.0 ps
+   converter_lanes: slow DAC window after uncertainty -32 to +10 ps, for information: 29 of 29 lanes outside
+
+Release 1.1's routed lanes lay between −29.6 and +8.7 ps (38.3 ps of spread); here the lanes spread over 52.5 ps. The
+ADC lanes pass (−34.1 to +16.0 ps). The path reports (``report_checks -path_delay min -format full_clock_expanded``
+at SS) show where the spread comes from: the DAC leaf net, 30 pins with 17.5 fF, reaches ``dac_data[24]``'s flop
+4.8 ps after its buffer, ``dac_data[0]``'s 12.4 ps after it, and the forwarding buffer ``u_dac/u_forward_0`` 13.4 ps
+after it. So the leaf's own wire puts 7.6 ps between lanes, and the forwarded clock leaves from its far end. With the
+routed parasitics, ``flow/forward_lanes.tcl`` and ``flow/forward_size.tcl`` tried all 308 kit pairs for the
+forwarding path: the best (BUFx4 and HB2xp67, SLVT) still spans −36.7 to +12.9 ps at SS, 49.6 ps against the 42 ps
+window, so no resizing of the forwarding path on this layout can bring the lanes in. The fix must shorten the DAC
+leaf: its buffer at the centre of the port flops and the forwarding buffer beside it, or the port flops packed closer
+along their pins. That is the next change, judged on the tree stage's lanes with global-route parasitics before a
+detailed route.
+
+The ECO round started its repair and its route of every signal net; it and the rest of ``make signoff`` were stopped
+at 00:42, 2 h 24 min into the run, since a layout with the DAC lanes outside their window cannot be released. No
+sign-off ran on this build, and ``runs/signoff.csv`` still holds release 1.1's record.

@@ -218,19 +218,15 @@ It would matter only for a core reset shorter than 14 cycles.
 
 - Release 1.2 is not made; the tables above give release 1.1's figures, and the integration notes' per-port figures
   are still release 1.0's. Release 1.2 adds spare cells for metal-only fixes and a metal-only ECO stage ([Release
-  1.2](runs/release_1_2.rst)). The first working build with spares missed the `core_clk` skew (94.1 ps at global
-  route against 70.3 ps for release 1.1) and the DAC lanes at global route, because the tree builder put ten spare
-  flops from an empty strip on the DAC port flops' leaf; commit 96743ba keeps that leaf to the DAC flops and puts
-  spares only where logic stands, and commit d518acc keeps spares 15 um away from the converter pins, after a second build still sized the
-  forwarding path to -2.4 ps of lane hold; the third build was stopped in its tree stage for memory, so no build with
-  both fixes has reached global route. The
-  sign-off record (`runs/signoff.csv`) for 1.2, the release run from a clean clone, the hand-off views and the
-  integration notes' 1.2 figures wait for it.
-- The metal-only ECO stage has not yet produced a layout: on the first working build its route of the nine changed
-  nets stopped with DRT-1231, and its fallback, routing every signal net again in the same session, ended with 634
-  markers. The XOR on a real ECO, its bad-input run on a resized cell and the trial's equivalence proof did not run
-  (run record "Release 1.2", section Metal-only ECO trial, first attempt). The XOR check itself was run on the release
-  1.1 GDS files: empty on all base layers, and failing on eight layers with one cell moved by a site.
+  1.2](runs/release_1_2.rst)). The fourth working build (commit 2d5e2dd, clean clone) routed with 0 violations, but
+  every DAC lane lies outside its window at SS (−53.4 to −0.9 ps against −32 to +10 ps; release 1.1: −29.6 to
+  +8.7 ps). The DAC leaf's routed wire puts 7.6 ps between lanes and 13.4 ps ahead of the forwarding buffer, and no
+  forwarding pair fits the lanes into the window on that layout, so the leaf must be made shorter before a release
+  run (run record "Release 1.2", section Fourth working build). The sign-off record (`runs/signoff.csv`) for 1.2, the
+  release run from a clean clone, the hand-off views and the integration notes' 1.2 figures wait for it.
+- Static IR drop is judged against the block's 2.5%. The check has not yet run with that limit: release 1.1's
+  database is not at hand on this machine, and no whole `make signoff` run has reached sign-off since the limit
+  changed. Release 1.1 measured 2.22% on VDD and 1.96% on VSS.
 - Detailed routing at 12 threads has not been run twice on one global-route database (`make route-again` is written
   and not run), so that a clean clone rebuilds a layout byte for byte is shown only up to the tree stage.
 - Aims of release 1.1 that stay open: the `core_clk` port registers lie up to 40.04 ps from the mean at SS (aim 40,
