@@ -227,6 +227,13 @@ It would matter only for a core reset shorter than 14 cycles.
 - Static IR drop is judged against the block's 2.5%. The check has not yet run with that limit: release 1.1's
   database is not at hand on this machine, and no whole `make signoff` run has reached sign-off since the limit
   changed. Release 1.1 measured 2.22% on VDD and 1.96% on VSS.
+- The metal-only ECO stage has not yet produced a layout. On the first working build its route of the nine changed
+  nets stopped with DRT-1231, and routing every signal net again in the same session ended with 634 markers. On the
+  fourth build the route of the changed nets and their neighbours left 866 markers after its first pass, spread over
+  the die, with or without the filler cells, and was stopped (run record "Release 1.2", sections Metal-only ECO
+  trial). The XOR on a real ECO, its bad-input run on a resized cell and the trial's equivalence proof have not run.
+  The XOR check itself was run on the release 1.1 GDS files: empty on all base layers, and failing on eight layers
+  with one cell moved by a site.
 - Detailed routing at 12 threads has not been run twice on one global-route database (`make route-again` is written
   and not run), so that a clean clone rebuilds a layout byte for byte is shown only up to the tree stage.
 - Aims of release 1.1 that stay open: the `core_clk` port registers lie up to 40.04 ps from the mean at SS (aim 40,
