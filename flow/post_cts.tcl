@@ -291,6 +291,36 @@ foreach iterm [$dac_leaf_net getITerms] {
 puts "DAC port flops and u_dac/u_forward_0 on $dac_leaf, [llength [$dac_leaf_net getITerms]] pins, $moved_off other\
     registers moved off"
 
+# Centre the DAC leaf buffer on its sinks
+# The tree builder left it at one end of the port flops: on the fourth release 1.2 build the routed leaf reached
+# dac_data[24]'s flop after 4.8 ps, dac_data[0]'s after 12.4 ps and u_forward_0 after 13.4 ps, and the lanes spread
+# wider than their window at SS. The centre of the sinks' box halves the longest branch; detailed placement legalizes it.
+set leaf_driver "NULL"
+set xs {}
+set ys {}
+foreach iterm [$dac_leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set leaf_driver [$iterm getInst]
+        continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+}
+if {$leaf_driver == "NULL"} {
+    utl::error FLW 946 "the DAC leaf $dac_leaf has no driver"
+}
+set xs [lsort -integer $xs]
+set ys [lsort -integer $ys]
+set centre_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+set centre_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+lassign [$leaf_driver getLocation] old_x old_y
+$leaf_driver setLocation $centre_x $centre_y
+$leaf_driver setPlacementStatus PLACED
+set unit [expr {double([$block getDbUnitsPerMicron])}]
+puts [format "DAC leaf: driver %s moved from (%.2f, %.2f) to the sinks' centre (%.2f, %.2f) um" [$leaf_driver getName] \
+    [expr {$old_x / $unit}] [expr {$old_y / $unit}] [expr {$centre_x / $unit}] [expr {$centre_y / $unit}]]
+
 # Give every DAC lane the same output buffer and keep the lanes as they are
 # Placement repair sized 23 of the 29 output buffers to BUFx6f and left six at BUFx2, about 17 ps apart at SS,
 # which is wider than the window leaves for one forwarding path. Each lane, from its port flop to its pin, is
