@@ -284,5 +284,62 @@ along their pins. That is the next change, judged on the tree stage's lanes with
 detailed route.
 
 The ECO round started its repair and its route of every signal net; it and the rest of ``make signoff`` were stopped
-at 00:42, 2 h 24 min into the run, since a layout with the DAC lanes outside their window cannot be released. No
-sign-off ran on this build, and ``runs/signoff.csv`` still holds release 1.1's record.
+at 00:42, 2 h 24 min into the run, since a layout with the DAC lanes outside their window cannot be released. Without
+``--record``, ``runs/signoff.csv`` still holds release 1.1's record.
+
+Sign-off then judged the routed base layout on its own (a copy of ``6_final.odb`` and ``6_final.gds`` as variant
+``w4``, ``signoff run signoff/malatya_bist.toml -D variant=w4 -j 6``, 20 min): ``SIGNOFF FAIL``, 25 checks passed,
+and slack, clocks and record failed (excerpt in ``runs/signoff_1_2_fourth.txt``):
+
+.. code-block:: text
+
+   fail   output_hold/func/SS: -0.021445 ns (at least 0), u_dac/dac_data[24]$_DFF_P_/QN to dac_data[24]; 29 of 109 endpoints miss
+   fail   output_hold/func/FF: -0.001935 ns (at least 0), u_dac/dac_data[24]$_DFF_P_/QN to dac_data[24]; 7 of 109 endpoints miss
+   fail   slew/func/TT: 93.259 ps (at most 60), spare_c001_sdfh_0/CLK; 10 of 11106 pins over
+   pass   drop/VSS: 1.9677 % (at most 2.5), 13.8 mV at sram_column_clock_2 (201.582, 111.78)
+   pass   drop/VDD: 2.2169 % (at most 2.5), 15.5 mV at capture_ram[1].u_sram/u_macro (261.08, 91.392)
+
+The record check failed only on hold, through the DAC lanes. Against release 1.1's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Fourth 1.2 build
+   * - func setup at SS outside the DAC lanes
+     - +20.0 ps
+     - +25.1 ps
+   * - func hold at FF outside the DAC lanes
+     - +5.9 ps
+     - +5.6 ps
+   * - shift hold at SS, TT, FF
+     - +4.7, +15.1, +5.9 ps
+     - +5.6, +14.5, +5.6 ps
+   * - DAC lanes, output hold at SS
+     - +1.8 ps (slack of the lanes' checks)
+     - −21.4 ps, 29 lanes
+   * - ``core_clk`` port registers from the mean at SS
+     - 40.04 ps
+     - 34.9 ps
+   * - clock slew at TT
+     - 44.1 ps
+     - 93.3 ps, 10 pins over 60 ps
+   * - static IR drop, VDD and VSS
+     - 2.22% and 1.96% (judged against 3%)
+     - 2.22% and 1.97% (judged against 2.5%)
+   * - cell area, placed cells
+     - 16,066 um², 117,666
+     - 16,259 um², 119,238
+   * - power at TT
+     - 143.7 mW
+     - 144.2 mW
+
+The ten pins over the clock slew limit are eight spare flops (``spare_c001``, ``c002``, ``c015``, ``c029`` to
+``c032`` and ``c044``) and the two ``core_clk`` reset synchronizer flops, all on leaves that reach into the sparse
+south-west strip. At the tree stage the placement estimate already shows it at SS: 92.9 to 119.8 ps on
+``clknet_leaf_24_core_clock_regs`` (spare flops and ``u_core_reset``), against 24 ps on an ordinary leaf. Giving the
+registers more than 30 um from their leaf driver new leaf buffers of their own (a trial on ``4_cts.odb``, not in the
+flow) lowered those pins to 64.9 to 80.7 ps but loaded the parent nets (130 to 163 ps at ``dfe_port_clock_1/A``), so
+it was not adopted. The spare flops in clusters without functional registers nearby are the next change to judge at
+the tree stage.

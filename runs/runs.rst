@@ -248,3 +248,13 @@ against the forwarded ``dac_fclk``, read as failing there until the tree and the
      - 0 router violations after 7 passes, 43 min 23 s; no ECO route
      - 16,066; 2,399 hold buffers
      - Release 1.1 runs
+   * - 1.2 fourth working build, clean clone
+     - 2d5e2dd
+     - routed in detail at 12 threads (56 min 29 s, 39.1 GB); ECO and ``make signoff`` stopped; sign-off on the base layout alone: SIGNOFF FAIL (slack, clocks, record)
+     - func +25.1 at SS outside the DAC lanes; DAC lanes −21.4 hold at SS, 29 lanes (sign-off)
+     - 0 (setup)
+     - func +5.6 at FF outside the DAC lanes; shift +5.6 at SS, +14.5 at TT, +5.6 at FF (sign-off)
+     - 0
+     - 0 router violations after 5 passes
+     - 16,259; 1,920 spare cells (1.33%)
+     - Release 1.2

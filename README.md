@@ -68,7 +68,7 @@ compared with it.
 | Outline | 1.5:1, long edges north and south | 271.62 × 182.52 um die, 49,576.1 um2 | sign-off goals | frozen |
 | SLVT share | ≤ 28% of cells | 13.09% | `make vt-share` | met |
 | Routing | no overflow, no DRC marker | overflow 0; 0 router markers after one detailed route, no ECO route; 0 opens, 0 shorts | flow, sign-off | met |
-| Static IR drop | ≤ 2.5% per rail (sign-off's limit for the block, its share of the chip's 3%) | VSS 1.96%, VDD 2.22% at 143.7 mW | sign-off | met |
+| Static IR drop | ≤ 2.5% per rail (sign-off's limit for the block, its share of the chip's 3%) | VSS 1.96%, VDD 2.22% at 143.7 mW (release 1.1, judged then against 3%); VSS 1.97%, VDD 2.22% judged against 2.5% on the fourth 1.2 working build (run record "Release 1.2") | sign-off | met |
 | Dwell | two-bin 4,096-sample step in ≤ 2,112 cycles | at most 2,109 (bench, workload run) | sign-off bench | met |
 | Mission latency | ≤ 3 cycles, DFE pins to DAC pins | 3 (bench, mission run) | sign-off bench | met |
 | Bench | every run passes | 9 of 9 runs, with the DAC pin check in each | sign-off bench | met |
@@ -224,9 +224,13 @@ It would matter only for a core reset shorter than 14 cycles.
   forwarding pair fits the lanes into the window on that layout, so the leaf must be made shorter before a release
   run (run record "Release 1.2", section Fourth working build). The sign-off record (`runs/signoff.csv`) for 1.2, the
   release run from a clean clone, the hand-off views and the integration notes' 1.2 figures wait for it.
-- Static IR drop is judged against the block's 2.5%. The check has not yet run with that limit: release 1.1's
-  database is not at hand on this machine, and no whole `make signoff` run has reached sign-off since the limit
-  changed. Release 1.1 measured 2.22% on VDD and 1.96% on VSS.
+- Static IR drop is judged against the block's 2.5%. With that limit, sign-off has judged only the fourth 1.2 working
+  build's routed base layout (commit 2d5e2dd, `signoff run ... -D variant=w4`): 2.22% on VDD and 1.97% on VSS, pass
+  (run record "Release 1.2", section Fourth working build). Release 1.1's layout, which measured 2.22% and 1.96%
+  against the earlier 3%, was not judged again, since its database is not at hand on this machine; no whole `make
+  signoff` run has reached sign-off since the limit changed.
+- The fourth build also fails the clock slew limit at TT (93.3 ps against 60 ps on ten pins: eight spare flops and the
+  `core_clk` reset synchronizer, on leaves that reach into the sparse south-west strip).
 - The metal-only ECO stage has not yet produced a layout. On the first working build its route of the nine changed
   nets stopped with DRT-1231, and routing every signal net again in the same session ended with 634 markers. On the
   fourth build the route of the changed nets and their neighbours left 866 markers after its first pass, spread over
