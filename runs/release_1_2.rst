@@ -335,6 +335,19 @@ The record check failed only on hold, through the DAC lanes. Against release 1.1
      - 143.7 mW
      - 144.2 mW
 
+Commit cd7af7a centres the DAC leaf buffer on its sinks in the tree stage. On the same placement (the clone's
+``3_place.odb``, tree stage and global route run again at 8 threads) the buffer moved from (75.71, 11.07) to
+(67.15, 3.10) um, and ``flow/forward_size.tcl`` chose BUFx3 (LVT) and HB3xp67 (SLVT) for the forwarding path at
++2.3 ps of worst lane slack at the placement estimate (release 1.1: +2.4 ps). ``make converter-lanes GLOBAL_ROUTE=1
+EXTRACT=0`` on the new ``5_1_grt.odb`` put every DAC lane inside its window at SS, if narrowly:
+
+.. code-block:: text
+
+   converter_lanes: slow worst DAC lanes: earliest -30.8 ps (dac_data[4]), latest 9.9 ps (dac_data[24]), limit 40.0 ps
+   converter_lanes: slow DAC window after uncertainty -32 to +10 ps, for information: 0 of 29 lanes outside
+
+Release 1.1 had −33.6 to +8.8 ps at the same point.
+
 The ten pins over the clock slew limit are eight spare flops (``spare_c001``, ``c002``, ``c015``, ``c029`` to
 ``c032`` and ``c044``) and the two ``core_clk`` reset synchronizer flops, all on leaves that reach into the sparse
 south-west strip. At the tree stage the placement estimate already shows it at SS: 92.9 to 119.8 ps on
