@@ -348,6 +348,18 @@ EXTRACT=0`` on the new ``5_1_grt.odb`` put every DAC lane inside its window at S
 
 Release 1.1 had −33.6 to +8.8 ps at the same point.
 
+That layout was then routed in detail at 12 threads (51 min 49 s, 38.7 GB peak, 26,073 violations after the first
+pass and 0 after the fifth). ``scripts/converter_lanes.tcl`` at SS on ``5_2_route.odb``, with its own extraction
+(the final stage was not run, for lack of session time):
+
+.. code-block:: text
+
+   converter_lanes: slow worst DAC lanes: earliest -32.2 ps (dac_data[15]), latest 4.8 ps (dac_data[0]), limit 40.0 ps
+   converter_lanes: slow DAC window after uncertainty -32 to +10 ps, for information: 1 of 29 lanes outside
+
+The lanes moved from −53.4 to −0.9 ps to −32.2 to +4.8 ps; one lane is still 0.2 ps early, with 5.2 ps to spare on
+the late side. The fast corner, the final stage, the ECO round and sign-off were not run on this layout.
+
 The ten pins over the clock slew limit are eight spare flops (``spare_c001``, ``c002``, ``c015``, ``c029`` to
 ``c032`` and ``c044``) and the two ``core_clk`` reset synchronizer flops, all on leaves that reach into the sparse
 south-west strip. At the tree stage the placement estimate already shows it at SS: 92.9 to 119.8 ps on

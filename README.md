@@ -222,8 +222,8 @@ It would matter only for a core reset shorter than 14 cycles.
   every DAC lane lies outside its window at SS (−53.4 to −0.9 ps against −32 to +10 ps; release 1.1: −29.6 to
   +8.7 ps). The DAC leaf's routed wire puts 7.6 ps between lanes and 13.4 ps ahead of the forwarding buffer, and no
   forwarding pair fits the lanes into the window on that layout. Commit cd7af7a centres the DAC leaf buffer on its
-  sinks; on the same placement the lanes then lie inside the window at global route (−30.8 to +9.9 ps at SS), and a
-  routed layout of it has yet to be judged (run record "Release 1.2", section Fourth working build). The sign-off record (`runs/signoff.csv`) for 1.2, the
+  sinks; on the same placement the lanes then lie inside the window at global route (−30.8 to +9.9 ps at SS), and
+  after detailed routing at −32.2 to +4.8 ps, one lane 0.2 ps early; the fast corner and sign-off were not run on it (run record "Release 1.2", section Fourth working build). The sign-off record (`runs/signoff.csv`) for 1.2, the
   release run from a clean clone, the hand-off views and the integration notes' 1.2 figures wait for it.
 - Static IR drop is judged against the block's 2.5%. With that limit, sign-off has judged only the fourth 1.2 working
   build's routed base layout (commit 2d5e2dd, `signoff run ... -D variant=w4`): 2.22% on VDD and 1.97% on VSS, pass
