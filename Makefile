@@ -93,8 +93,11 @@ TIMING_DB ?= $(FLOW_RESULTS)/4_cts.odb
 
 cts: place $(FLOW_RESULTS)/4_cts.odb
 
-# The tree stage ends in 4_1_cts.odb; the forwarding path is sized on it into 4_cts.odb, which global routing reads
-$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/scan_reorder.tcl \
+# The tree stage ends in 4_1_cts.odb; the forwarding path is sized on it into 4_cts.odb, which global routing reads.
+# Every pair of forwarding buffers is predicted at both corners, and the FORWARD_CANDIDATES pairs of the largest
+# predicted worst lane slack are then timed exactly at each corner, and the best of those is taken.
+FORWARD_CANDIDATES ?= 12
+$(FLOW_RESULTS)/4_1_cts.odb: $(FLOW_RESULTS)/3_place.odb flow/cts.tcl flow/post_cts.tcl flow/leaf_split.tcl flow/scan_reorder.tcl \
 		flow/scan_guard.tcl flow/config.mk \
 		$(SDC) constraints/func.sdc
 	$(ORFS) clean_cts
@@ -107,7 +110,13 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/forward_lanes.tcl fl
 	mkdir -p $(FORWARD)
 	$(FLOW_OBJECT_VARS) DATABASE=$< TIMING_CORNER=slow TABLE=$(FORWARD)/slow.txt $(OPENROAD) flow/forward_lanes.tcl
 	$(FLOW_OBJECT_VARS) DATABASE=$< TIMING_CORNER=fast TABLE=$(FORWARD)/fast.txt $(OPENROAD) flow/forward_lanes.tcl
-	DATABASE=$< SIZED_DATABASE=$@ SLOW_TABLE=$(FORWARD)/slow.txt FAST_TABLE=$(FORWARD)/fast.txt \
+	SLOW_TABLE=$(FORWARD)/slow.txt FAST_TABLE=$(FORWARD)/fast.txt CANDIDATES=$(FORWARD)/candidates.txt \
+		CANDIDATE_COUNT=$(FORWARD_CANDIDATES) $(OPENROAD) flow/forward_size.tcl
+	$(FLOW_OBJECT_VARS) DATABASE=$< TIMING_CORNER=slow TRY_PAIRS=$(FORWARD)/candidates.txt \
+		EXACT_TABLE=$(FORWARD)/slow_timed.txt $(OPENROAD) flow/forward_lanes.tcl
+	$(FLOW_OBJECT_VARS) DATABASE=$< TIMING_CORNER=fast TRY_PAIRS=$(FORWARD)/candidates.txt \
+		EXACT_TABLE=$(FORWARD)/fast_timed.txt $(OPENROAD) flow/forward_lanes.tcl
+	DATABASE=$< SIZED_DATABASE=$@ SLOW_TABLE=$(FORWARD)/slow_timed.txt FAST_TABLE=$(FORWARD)/fast_timed.txt \
 		$(OPENROAD) flow/forward_size.tcl
 	$(FLOW_OBJECT_VARS) DATABASE=$@ $(OPENROAD) flow/adc_branch.tcl
 	$(FLOW_OBJECT_VARS) DATABASE=$@ $(OPENROAD) flow/test_clocks.tcl

@@ -200,8 +200,9 @@ and the grid departed from the first plan.
      - Matching the DAC forwarding path to clock-to-output leaves the edge near the late limit.
      - With OCV and the leaf spread the nominal edge lies 13 ps late against a window that ends at 10 ps late.
      - moderate
-     - The forwarding pair is chosen from 308 kit pairs for the best worst slack over SS and FF at the pins, and all
-       29 output buffers have one master.
+     - The forwarding pair is chosen from 308 kit pairs for the best worst slack over SS and FF at the pins: every
+       pair is predicted, and the twelve best are timed with the forwarded clock re-created. All 29 output buffers
+       have one master.
      - ``make forward-lanes`` at the tree stage, ``make converter-lanes`` and sign-off timing on the routed layout
      - closed
    * - R22

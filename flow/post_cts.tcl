@@ -378,6 +378,10 @@ while {$net != "NULL"} {
 # Time the built tree
 estimate_parasitics -placement
 
+# Split the leaves whose far sinks see too slow a clock edge
+source $::env(FLOW_DIR)/leaf_split.tcl
+leaf_split
+
 # Find the median arrival of the core_clk registers at SS
 set register_arrivals {}
 foreach net $leaves {
