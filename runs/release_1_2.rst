@@ -368,3 +368,63 @@ registers more than 30 um from their leaf driver new leaf buffers of their own (
 flow) lowered those pins to 64.9 to 80.7 ps but loaded the parent nets (130 to 163 ps at ``dfe_port_clock_1/A``), so
 it was not adopted. The spare flops in clusters without functional registers nearby are the next change to judge at
 the tree stage.
+
+Fifth working build
+~~~~~~~~~~~~~~~~~~~
+
+This checkout on a new machine, with ``build`` linked to an empty folder under /var/cache, on 30 December 2026.
+Synthesis, floorplan and placement ran at 8 threads with the flow of commit dc20341; the tree stage and everything
+after it ran with commit a249662, which adds two changes to the tree stage:
+
+* ``flow/leaf_split.tcl`` (sourced by ``flow/post_cts.tcl``) cuts every register leaf whose worst sink slew at SS
+  exceeds 60 ps at the placement estimate in two, and gives the far half a buffer of the same master on the leaf
+  buffer's input net. On this placement it added 8 leaf buffers on 6 leaves. At the estimate on ``4_1_cts.odb``, the
+  worst register clock pin at SS went from 119.8 ps (``spare_c001_sdfh_0`` on ``clknet_leaf_24_core_clock_regs``,
+  which clocked 32 sinks over 64 x 76 um) to 58.0 ps, and the ``core_clk`` register arrivals before repair from
+  303.9–350.8 ps to 304.8–338.8 ps. The input pins of the tree buffers on the parent nets that took the new buffers
+  reach about 98 ps at SS at the estimate (up to about 80 ps before); sign-off's clock slew check counts register pins.
+* ``flow/forward_lanes.tcl`` times the twelve forwarding pairs of the best predicted worst lane slack again with
+  ``dac_fclk`` re-created, and ``flow/forward_size.tcl`` takes the best timed pair. The pair that the prediction alone
+  chose, BUFx3 (LVT) and HB3xp67 (SLVT), was predicted at +2.3 ps and timed at −0.3 ps of hold at SS. The timed
+  choice is BUFx3 and HB3xp67, both SLVT: at the estimate on the finished ``4_cts.odb``, SS −28.6 to +6.4 ps (setup
+  3.6 ps, hold 3.4 ps) and FF −13.5 to +4.8 ps (setup 5.2 ps, hold 18.5 ps).
+
+``make signoff NUM_CORES=8`` then ran global route (21 min 37 s), detailed route at 12 threads (99 min 40 s, 39.2 GB
+peak; 26,127 violations after the first pass, 2,171, 959, 7, and 0 after the fifth) and the final stage. The ECO
+round judged the routed base layout on its extracted parasitics: func setup +1.9 ps at SS and +3.1 ps at FF (the DAC
+lanes), func hold +3.8 ps at SS and +4.0 ps at FF; shift setup +799.9 and +868.5 ps, shift hold +12.9 ps at SS and
++4.0 ps at FF. Func hold at FF lies under the round's floor of 5.5 ps, so the round would add hold buffers and route
+every signal net again. At this machine's routing speed that would not have ended within the session, so the round
+and the rest of ``make signoff`` were stopped, and the ECO variant and the project's own checks other than
+``make converter-lanes`` were not run on this layout.
+
+``make converter-lanes`` on the base layout's ``6_final.odb`` and ``6_final.spef`` (2 threads): PASS. DAC lanes at
+SS −28.2 ps (``dac_data[15]``) to +8.1 ps (``dac_data[0]``), at FF −13.4 to +6.9 ps, all 29 inside −32 to +10 ps;
+ADC lanes at SS −34.4 to +16.5 ps and at FF −22.8 to +7.6 ps.
+
+Sign-off judged the routed base layout, ``signoff run signoff/malatya_bist.toml -D variant=base -j 12`` (about
+37 min): ``SIGNOFF PASS malatya_bist: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the
+record check passed against release 1.1's ``runs/signoff.csv``. Excerpt of the slack, clocks and ir items in
+``runs/signoff_1_2_fifth.txt``:
+
+.. code-block:: text
+
+   pass   output_setup/func/SS: 0.001862 ns (at least 0), u_dac/dac_data[0]$_DFF_P_/QN to dac_data[0]
+   pass   output_hold/func/SS: 0.003775 ns (at least 0), u_dac/dac_data[15]$_DFF_P_/QN to dac_data[15]
+   pass   output_hold/func/TT: 0.013326 ns (at least 0), u_dac/dac_data[15]$_DFF_P_/QN to dac_data[15]
+   pass   output_hold/func/FF: 0.018617 ns (at least 0), u_dac/dac_data[15]$_DFF_P_/QN to dac_data[15]
+   pass   hold/func/FF: 0.004002 ns (at least 0), u_seq/settle[9]$_DFFE_PP_/QN to spare_c081_sdfh_0/SI
+   pass   slew/func/TT: 42.717 ps (at most 60), spare_c016_sdfh_0/CLK; 0 of 11106 pins over
+   pass   port_skew/func/SS/core_clk: 0.032723 ns (at most 0.05), spare_c136_sdfh_0/CLK at 0.3008, mean 0.2681; 0 of 85 port registers over
+   pass   drop/VSS: 1.9824 % (at most 2.5), 13.9 mV at sram_column_clock_2 (201.582, 111.78)
+   pass   drop/VDD: 2.2169 % (at most 2.5), 15.5 mV at capture_ram[1].u_sram/u_macro (261.08, 91.392)
+
+Against the fourth build's base layout: DAC output hold at SS +3.8 ps (−21.4 ps, 29 lanes), DAC output setup at SS
++1.9 ps (+10.9 ps); clock slew at TT 42.7 ps, no pin over 60 ps (93.3 ps, 10 pins); ``core_clk`` port registers
+32.7 ps from the mean at SS (34.9 ps); func setup at SS outside the DAC lanes +33.8 ps (+25.1 ps); func hold at FF
++4.0 ps (+5.6 ps); cell area 16,269 um² (16,259 um²); power 144.3 mW (144.2 mW).
+
+Open on this build: the DAC lanes' setup side at SS has 1.9 ps left, about as thin as release 1.1's +1.8 ps; func
+hold at FF is +4.0 ps, under the ECO round's 5.5 ps floor, so a whole ``make signoff`` runs the round's
+hold repair and a route of every signal net, whose result has not been judged; and the layout was not routed twice,
+so that another machine builds the same one is not shown.

@@ -258,3 +258,13 @@ against the forwarded ``dac_fclk``, read as failing there until the tree and the
      - 0 router violations after 5 passes
      - 16,259; 1,920 spare cells (1.33%)
      - Release 1.2
+   * - 1.2 fifth working build
+     - a249662 from the tree stage (dc20341 before it)
+     - routed in detail at 12 threads (99 min 40 s, 39.2 GB); ECO round and ``make signoff`` stopped; sign-off on the base layout alone: SIGNOFF PASS (29 passed)
+     - func +33.8 at SS outside the DAC lanes, DAC lanes +1.9 (sign-off)
+     - 0
+     - func +4.0 at FF, DAC lanes +3.8 at SS; shift +12.7 at SS, +11.8 at TT, +4.0 at FF (sign-off)
+     - 0
+     - 0 router violations after 5 passes
+     - 16,269; clock slew at TT 42.7 ps
+     - Release 1.2

@@ -218,20 +218,19 @@ It would matter only for a core reset shorter than 14 cycles.
 
 - Release 1.2 is not made; the tables above give release 1.1's figures, and the integration notes' per-port figures
   are still release 1.0's. Release 1.2 adds spare cells for metal-only fixes and a metal-only ECO stage ([Release
-  1.2](runs/release_1_2.rst)). The fourth working build (commit 2d5e2dd, clean clone) routed with 0 violations, but
-  every DAC lane lies outside its window at SS (−53.4 to −0.9 ps against −32 to +10 ps; release 1.1: −29.6 to
-  +8.7 ps). The DAC leaf's routed wire puts 7.6 ps between lanes and 13.4 ps ahead of the forwarding buffer, and no
-  forwarding pair fits the lanes into the window on that layout. Commit cd7af7a centres the DAC leaf buffer on its
-  sinks; on the same placement the lanes then lie inside the window at global route (−30.8 to +9.9 ps at SS), and
-  after detailed routing at −32.2 to +4.8 ps, one lane 0.2 ps early; the fast corner and sign-off were not run on it (run record "Release 1.2", section Fourth working build). The sign-off record (`runs/signoff.csv`) for 1.2, the
-  release run from a clean clone, the hand-off views and the integration notes' 1.2 figures wait for it.
-- Static IR drop is judged against the block's 2.5%. With that limit, sign-off has judged only the fourth 1.2 working
-  build's routed base layout (commit 2d5e2dd, `signoff run ... -D variant=w4`): 2.22% on VDD and 1.97% on VSS, pass
-  (run record "Release 1.2", section Fourth working build). Release 1.1's layout, which measured 2.22% and 1.96%
+  1.2](runs/release_1_2.rst)). On the fifth working build (commit a249662 from the tree stage on, which splits wide
+  clock leaves and sizes the DAC forwarding pair on exact timing), sign-off on the routed base layout alone passed:
+  `SIGNOFF PASS malatya_bist: 29 passed`, with the DAC lanes' output hold at SS +3.8 ps and their setup +1.9 ps, and
+  clock slew at TT 42.7 ps against 60 ps (run record "Release 1.2", section Fifth working build). The whole `make
+  signoff` was stopped at its ECO round, which would repair func hold at FF (+4.0 ps, under the round's 5.5 ps
+  floor) and route every signal net again; the ECO layout that `make signoff` signs off has not been judged
+  since these changes. The sign-off record (`runs/signoff.csv`) for 1.2, the release run from a clean clone, the
+  hand-off views and the integration notes' 1.2 figures wait for that run.
+- Static IR drop is judged against the block's 2.5%. With that limit, sign-off has judged the routed base layouts of
+  the fourth and fifth 1.2 working builds: 2.22% on VDD on both, 1.97% and 1.98% on VSS, pass (run record "Release
+  1.2", sections Fourth working build and Fifth working build). Release 1.1's layout, which measured 2.22% and 1.96%
   against the earlier 3%, was not judged again, since its database is not at hand on this machine; no whole `make
   signoff` run has reached sign-off since the limit changed.
-- The fourth build also fails the clock slew limit at TT (93.3 ps against 60 ps on ten pins: eight spare flops and the
-  `core_clk` reset synchronizer, on leaves that reach into the sparse south-west strip).
 - The metal-only ECO stage has not yet produced a layout. On the first working build its route of the nine changed
   nets stopped with DRT-1231, and routing every signal net again in the same session ended with 634 markers. On the
   fourth build the route of the changed nets and their neighbours left 866 markers after its first pass, spread over
