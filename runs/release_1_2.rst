@@ -389,6 +389,11 @@ after it ran with commit a249662, which adds two changes to the tree stage:
   choice is BUFx3 and HB3xp67, both SLVT: at the estimate on the finished ``4_cts.odb``, SS −28.6 to +6.4 ps (setup
   3.6 ps, hold 3.4 ps) and FF −13.5 to +4.8 ps (setup 5.2 ps, hold 18.5 ps).
 
+  Before timing the pairs, ``flow/forward_lanes.tcl`` checks that the re-created clock gives the SDC's own figures
+  on the pair as built. A copy of the script with the re-created clock's hold uncertainty at 9 ps instead of 8, run
+  on ``4_1_cts.odb`` at SS (scratch run, not in the flow), stopped as it must: ``[ERROR FLW-0947] the re-created
+  dac_fclk gives 29.92 ps where the SDC gives 30.92 ps``.
+
 ``make signoff NUM_CORES=8`` then ran global route (21 min 37 s), detailed route at 12 threads (99 min 40 s, 39.2 GB
 peak; 26,127 violations after the first pass, 2,171, 959, 7, and 0 after the fifth) and the final stage. The ECO
 round judged the routed base layout on its extracted parasitics: func setup +1.9 ps at SS and +3.1 ps at FF (the DAC
