@@ -344,7 +344,10 @@ final: route
 
 # The round edits only what falls under the release floors: func hold under 5.5 ps (ECO_HOLD_MARGIN, repaired to it)
 # and shift-mode hold under 4 ps (ECO_SHIFT_HOLD_SELECT_PS, chained to 12 ps); a base layout above both is copied
-# unchanged and nothing is routed again. The func floor is release 1.0's func hold at FF: at 6 ps, the fourth release
+# unchanged and nothing is routed again. Scan inputs capture only in shift mode and are held to the shift floor
+# alone: on the fifth 1.2 working build the one endpoint under 5.5 ps in func mode was the scan input of a spare
+# flop at +4.0 ps at FF, and its hold buffer would have routed every signal net again (run record "Release 1.2",
+# section Scan inputs and the ECO floors). The func floor is release 1.0's func hold at FF: at 6 ps, the fourth release
 # 1.1 run's ECO added two hold buffers for endpoints at +5.9 ps and its route of every net left func and shift hold at
 # +3.4 ps at FF, where the base layout had +5.9 ps in sign-off (run record "Release 1.1 runs", section Fourth run).
 # Where it edits, it routes every signal net again from its guides (ECO_REROUTE=all), as release 1.0 did: the round

@@ -14,7 +14,8 @@
 #   buffer of their own at their centre.
 # - Shift-mode hold: every flop input with less than ECO_SHIFT_HOLD_SELECT_PS (3) of hold in shift mode, at either
 #   corner, gets a chain of delay buffers ahead of it, long enough for ECO_SHIFT_HOLD_MARGIN_PS (12) at both. Shift mode is timed in sessions of its own with
-#   the shift constraints, which time the registers behind the clock gates too.
+#   the shift constraints, which time the registers behind the clock gates too. The func repair leaves scan inputs
+#   (SI) to this step, since they capture only in shift mode.
 # ECO_REPAIR lists the repair_timing passes (default "setup hold"). ECO_REROUTE is "near" (default: destroy the
 # wires of the nets whose pins changed or moved, and of the signal nets whose low-layer wires cross the changed cells,
 # then route them in detail around the kept wiring; nets near the markers that a pass leaves are freed and routed
@@ -650,6 +651,19 @@ if {"hold" in $passes} {
             lappend held_flops $inst
             $inst setDoNotTouch 0
         }
+    }
+    # A scan input captures only with scan_en high, in shift mode, where the shift-mode step above holds it to
+    # ECO_SHIFT_HOLD_SELECT_PS; the func repair leaves scan inputs out, so that its margin applies to the rest
+    if {$repair_mode == "func"} {
+        set scan_inputs {}
+        foreach inst [$block getInsts] {
+            set iterm [$inst findITerm SI]
+            if {$iterm != "NULL" && [$iterm getNet] != "NULL"} {
+                lappend scan_inputs [named_pin "[$inst getName]/SI"]
+            }
+        }
+        set_false_path -hold -to $scan_inputs
+        progress "[llength $scan_inputs] scan inputs left to the shift-mode step"
     }
     repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
     foreach inst $held_flops {

@@ -17,7 +17,8 @@
 # - func data 14: register inputs lost up to 13.6 ps at FF; from 10 ps the worst came out at +5.3 and +6.0 ps on the two
 #   builds.
 # Scan inputs in func mode stay at 10 ps: they lost up to 13.4 ps, but raising the margin would have lifted thousands
-# of chain links for a few (worst extracted +4.8 and +7.2 ps); the post-route ECO repairs such an endpoint.
+# of chain links for a few (worst extracted +4.8 and +7.2 ps); the post-route ECO chains such an endpoint when it falls
+# under the shift floor (4 ps).
 GRT_FUNC_HOLD_MARGIN ?= 10
 GRT_FUNC_CLASS_MARGINS ?= sram 17 data 14
 GRT_SHIFT_HOLD_MARGIN ?= 10
