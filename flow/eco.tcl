@@ -659,7 +659,7 @@ if {"hold" in $passes} {
         foreach inst [$block getInsts] {
             set iterm [$inst findITerm SI]
             if {$iterm != "NULL" && [$iterm getNet] != "NULL"} {
-                lappend scan_inputs [named_pin "[$inst getName]/SI"]
+                lappend scan_inputs [sta_pin $iterm]
             }
         }
         set_false_path -hold -to $scan_inputs
