@@ -433,3 +433,88 @@ Open on this build: the DAC lanes' setup side at SS has 1.9 ps left, about as th
 hold at FF is +4.0 ps, under the ECO round's 5.5 ps floor, so a whole ``make signoff`` runs the round's
 hold repair and a route of every signal net, whose result has not been judged; and the layout was not routed twice,
 so that another machine builds the same one is not shown.
+
+Scan inputs and the ECO floors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the fifth working build's routed base layout, the one endpoint under the ECO round's func hold floor (5.5 ps) was
+a scan input: ``u_seq/settle[9]$_DFFE_PP_/QN`` through the hold buffer ``hold8198`` (BUFx2, LVT) to
+``spare_c081_sdfh_0/SI`` at +4.0 ps at FF, the worst hold endpoint of both modes at FF in sign-off. The round would
+have repaired it with one hold buffer and then, since a route of only the changed nets stops with DRT-1231 on this
+flow's layouts (run record "Release 1.1 runs"), routed every signal net again: about 100 minutes of detailed routing
+on this machine, after which the fourth release 1.1 run had ended 2.5 ps lower at FF than its input.
+
+Two ways of raising that endpoint without a new route were tried and do not apply:
+
+* A swap to another threshold voltage keeps every wire, since the kit's SLVT and LVT cells differ only in their
+  implant layers (a scratch script compared the two LEF files: the pins and the metal obstructions of all 212 cells
+  are the same). A scratch script that swaps SLVT cells on each hold path under 5.5 ps to LVT found no SLVT cell on
+  this path: launch flop, hold buffer and capture flop are all LVT, and the flow's libraries hold no RVT cells.
+* The capture flop is a spare cell and don't-touch (``ODB-0368`` on a trial swap), and no slower cell has BUFx2's
+  outline and pins.
+
+A scan input captures only with ``scan_en`` high, in shift mode, and the round already holds shift-mode hold to its
+own floor (4 ps at either corner, chained to 12 ps). Since commit 7241403, the round's func hold repair leaves the
+scan inputs to that step (``set_false_path -hold`` to every SI pin in its repair session), so that the 5.5 ps floor
+applies to the other endpoints. Sign-off's checks are unchanged: it still times every scan input in both modes
+against 0 ps.
+
+Trial of the round on the fifth build's routed base layout (``scripts/eco_round.sh``'s settings at 6 threads, into
+this checkout's eco variant; about 16 minutes): ``11102 scan inputs left to the shift-mode step``, ``No hold
+violations found`` (``RSZ-0033``), no late clock leaf, no net near the slew limit, no stage taken off the ADC mux's
+shift delay chain and no shift-mode input under 4 ps; ``0 cells added, 0 resized, 0 moved, 0 removed, 0 nets
+rerouted``, and the judgement after equals the one before: func setup +1.9 ps at SS and +3.1 at FF, func hold +3.8
+and +4.0 ps, shift hold +12.9 and +4.0 ps.
+
+A first start of that trial stopped with ``extra characters after close-brace`` in the round's script, since the
+script was edited while the session was still reading it (OpenROAD reads a script command by command); the second
+start ran on the unchanged file. An earlier form of the change named the SI pins with escaped names and missed the
+registers whose names hold brackets (``STA-0363``); commit 7241403 takes each pin by its database name.
+
+Clean make signoff of commit 7241403
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit d53dbeb in a folder under /var/cache, on the machine of the fifth working build, on
+31 December 2026. ``make final NUM_CORES=8`` built every stage from the RTL to the routed, filled base layout; the
+clone was brought to commit eb071e4 before its global-route stage started and to commit 7241403 while it routed,
+which change only the ECO round's script and comments, so nothing that the stages read changed. ``make signoff
+NUM_CORES=8`` then rebuilt nothing before the ECO stage (its build step took 30 s) and ran the ECO stage, sign-off
+and the project's own checks.
+
+* Repeatability: the clone's ``3_place.odb``, ``4_1_cts.odb``, ``4_cts.odb``, ``5_1_grt.odb``, ``5_2_route.odb``
+  and ``6_1_fill.odb`` have the same MD5 sums as the fifth working build's in this checkout's build folder
+  (``5_2_route.odb`` ``e18b20fa``, ``6_1_fill.odb`` ``1f619641``). Detailed routing at 12 threads thus built the
+  same layout twice from one global-route database, on one machine in two folders; another machine has not built it.
+* Detailed route: 26,127 violations after the first pass, then 2,171, 959, 7 and 0, as in the fifth build; the stage
+  ran from about 03:08 to 05:00.
+* ECO stage (1,582 s): ``11102 scan inputs left to the shift-mode step``, ``No hold violations found``, no other
+  step acted; ``0 cells added, 0 resized, 0 moved, 0 removed, 0 nets rerouted``; judgement before and after: func
+  setup +1.9 ps at SS and +3.1 ps at FF, func hold +3.8 and +4.0 ps, shift setup +799.9 and +868.5 ps, shift hold
+  +12.9 and +4.0 ps. The eco variant's ``6_final.odb`` has MD5 ``e98630c4``.
+* ``make converter-lanes`` on the eco layout: PASS; DAC lanes SS −28.2 to +8.1 ps, FF −13.4 to +6.9 ps, all inside
+  −32 to +10 ps; ADC lanes SS −34.4 to +16.5 ps, FF −22.8 to +7.6 ps.
+* ``make clock-tree-report``: PASS, ``core_clk`` insertion 314.3 ps (limit 350), skew 50.4 ps (limit 80); its bad
+  input (skew limit 5 ps) failed as it must. ``make vt-share``: PASS, SLVT 12.97% of 119,003 cells. Model check,
+  four-state reset, scan shift and its bad input, scan guard bad input, converter lanes' bad input: PASS.
+* Sign-off, ``signoff run`` whole on the eco variant (1,755 s): ``SIGNOFF PASS malatya_bist: 28 passed; not
+  applicable: lock, frozen, antenna, rebuilt, levels, faults`` (the clone has no locked copy for the lock check;
+  ``signoff lock`` in this checkout gives LOCK PASS). ``make signoff`` ended with status 0 after 3,367 s: ``13
+  passed, 0 failed``. Excerpt of the slack, clocks and ir items in ``runs/signoff_1_2_clean.txt``:
+
+.. code-block:: text
+
+   pass   output_setup/func/SS: 0.001862 ns (at least 0), u_dac/dac_data[0]$_DFF_P_/QN to dac_data[0]
+   pass   output_hold/func/SS: 0.003775 ns (at least 0), u_dac/dac_data[15]$_DFF_P_/QN to dac_data[15]
+   pass   hold/func/FF: 0.004002 ns (at least 0), u_seq/settle[9]$_DFFE_PP_/QN to spare_c081_sdfh_0/SI
+   pass   hold/shift/FF: 0.004002 ns (at least 0), u_seq/settle[9]$_DFFE_PP_/QN to spare_c081_sdfh_0/SI
+   pass   slew/func/TT: 42.717 ps (at most 60), spare_c016_sdfh_0/CLK; 0 of 11106 pins over
+   pass   port_skew/func/SS/core_clk: 0.032723 ns (at most 0.05), spare_c136_sdfh_0/CLK at 0.3008, mean 0.2681; 0 of 85 port registers over
+   pass   drop/VSS: 1.9824 % (at most 2.5), 13.9 mV at sram_column_clock_2 (201.582, 111.78)
+   pass   drop/VDD: 2.2169 % (at most 2.5), 15.5 mV at capture_ram[1].u_sram/u_macro (261.08, 91.392)
+
+The three items that failed on commit dc20341 pass on the layout that ``make signoff`` signs off: DAC output hold
+at SS +3.775 ps on ``dac_data[15]`` (was −0.193 ps) and clock slew at TT 42.7 ps in func and shift mode, no pin
+over 60 ps (was 93.1 ps on ten pins). Open: the DAC lanes' output setup at SS is +1.9 ps and their output hold
++3.8 ps, thin against any change in their routing; func and shift hold at FF is +4.0 ps, under release 1.1's
++5.9 ps; the layout has been built on one machine only; the record run (``runs/signoff.csv``) and the release run
+with ``--release`` for 1.2 were not run.

@@ -268,3 +268,13 @@ against the forwarded ``dac_fclk``, read as failing there until the tree and the
      - 0 router violations after 5 passes
      - 16,269; clock slew at TT 42.7 ps
      - Release 1.2
+   * - 1.2 clean make signoff
+     - 7241403 (clean clone; stages through routing from d53dbeb, the same)
+     - ``make signoff`` to its end: ECO round copied the layout unchanged; SIGNOFF PASS (28 passed; lock not applicable in the clone); ten own checks passed
+     - func +33.8 at SS outside the DAC lanes, DAC lanes +1.9 (sign-off)
+     - 0
+     - func +4.0 at FF, DAC lanes +3.8 at SS; shift +12.7 at SS, +11.8 at TT, +4.0 at FF (sign-off)
+     - 0
+     - 0 router violations after 5 passes
+     - 16,269; clock slew at TT 42.7 ps
+     - Release 1.2

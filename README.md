@@ -113,7 +113,7 @@ needs and does not ship; only its SIGNOFF PASS counts as signed off.
 | `make ci` | the test command: model self-check, four-state reset simulation, sign-off's function checks (bench, coverage, mutants) beside the flow through placement, then the floorplan check and its bad-input run, utilization and the SLVT share, and `signoff run --early` on the placed database side by side; 31 min 32 s in a clean clone of commit 326d137 with the machine otherwise idle (9 passed), of which 29 min in synthesis and placement at 8 threads; over the 20 minutes aimed at |
 | `tb/run.sh` | builds the testbench with Verilator and runs every run; `--bad`, `--bad-dac` and `--bad-dwell` are its bad-input runs |
 | `make place`, `make cts`, `make grt`, `make route`, `make final` | the flow stage by stage into `build/flow`; each restarts from the stage whose inputs changed; the tree stage reorders each scan chain by leaf arrival (`SCAN_REORDER=1`); `make grt` renames the nets that share a name with an instance, routes globally with the clock trunk on M6 and M7, repairs slew to 75% of the limit and func hold, then repairs hold on the same routes, read with pin access, by endpoint class with the margins of `flow/hold_margins.mk` (`flow/shift_hold.tcl`; shift mode 10 ps, ports 16 ps); `make route` routes in detail at 12 threads (`ROUTE_CORES`) |
-| `make eco` | the scripted ECO stage on the routed database, into the `eco` flow variant: one round of `flow/eco.tcl` at 12 threads that judges both modes at SS and FF on the extracted layout, then, only where that layout shows a need, drives late clock leaves from one level up, splits nets near the slew limit, chains shift-mode hold misses under 4 ps and repairs func hold under 6 ps to 6 ps; a layout above both is copied unchanged with nothing routed again, and where the round edits it routes every signal net again from its guides (`ECO_REROUTE=all`), keeping the unchanged clock and don't-touch nets. `ECO_ROUND='ECO_REPAIR=hold ECO_REROUTE=near'` routes only the changed nets and their neighbours instead, restarting in a new session after DRT-1231 (`scripts/eco_round.sh`); it stopped with DRT-1231 on every 1.1 layout that it was run on (run record "Release 1.1 runs") |
+| `make eco` | the scripted ECO stage on the routed database, into the `eco` flow variant: one round of `flow/eco.tcl` at 12 threads that judges both modes at SS and FF on the extracted layout, then, only where that layout shows a need, drives late clock leaves from one level up, splits nets near the slew limit, chains shift-mode hold misses under 4 ps and repairs func hold under 5.5 ps to 5.5 ps, leaving scan inputs, which capture only in shift mode, to the shift-mode step; a layout above both is copied unchanged with nothing routed again, and where the round edits it routes every signal net again from its guides (`ECO_REROUTE=all`), keeping the unchanged clock and don't-touch nets. `ECO_ROUND='ECO_REPAIR=hold ECO_REROUTE=near'` routes only the changed nets and their neighbours instead, restarting in a new session after DRT-1231 (`scripts/eco_round.sh`); it stopped with DRT-1231 on every 1.1 layout that it was run on (run record "Release 1.1 runs") |
 | `make views VARIANT=eco` | the hand-off views into `build/views`: GDS, LEF abstract, Liberty at SS, TT and FF (one corner a session), netlist, SPEF and the SDC of both modes, each read back; `views-check` compares the SS Liberty with the layout at the DFE and AHB ports, and `views-check-bad` is its bad-input run |
 | `make picture VARIANT=eco` | the unit picture `runs/layout_units.png` from the final database |
 | `make signoff` | every level from a clean checkout to GDS and the ECO stage, then `signoff run` whole on the `eco` variant and the checks below on its layout (`scripts/signoff.sh`); `SIGNOFF_RECORD=1` adds `--record`, which writes `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` adds `--release`; the sign-off command takes the two only in runs of their own, so a release records first and commits the file |
@@ -218,19 +218,19 @@ It would matter only for a core reset shorter than 14 cycles.
 
 - Release 1.2 is not made; the tables above give release 1.1's figures, and the integration notes' per-port figures
   are still release 1.0's. Release 1.2 adds spare cells for metal-only fixes and a metal-only ECO stage ([Release
-  1.2](runs/release_1_2.rst)). On the fifth working build (commit a249662 from the tree stage on, which splits wide
-  clock leaves and sizes the DAC forwarding pair on exact timing), sign-off on the routed base layout alone passed:
-  `SIGNOFF PASS malatya_bist: 29 passed`, with the DAC lanes' output hold at SS +3.8 ps and their setup +1.9 ps, and
-  clock slew at TT 42.7 ps against 60 ps (run record "Release 1.2", section Fifth working build). The whole `make
-  signoff` was stopped at its ECO round, which would repair func hold at FF (+4.0 ps, under the round's 5.5 ps
-  floor) and route every signal net again; the ECO layout that `make signoff` signs off has not been judged
-  since these changes. The sign-off record (`runs/signoff.csv`) for 1.2, the release run from a clean clone, the
-  hand-off views and the integration notes' 1.2 figures wait for that run.
+  1.2](runs/release_1_2.rst)). A clean clone of commit 7241403 (stages through routing built from d53dbeb, whose
+  stages are the same) ran `make signoff NUM_CORES=8` to its end: `SIGNOFF PASS malatya_bist: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults` (the lock check has no locked copy in a clone), and all ten of the project's own
+  check steps passed (run record "Release 1.2", section Clean make signoff of commit 7241403). The ECO round copied
+  the routed layout unchanged: since commit eb071e4 it leaves scan inputs, which capture only in shift mode, to its
+  shift-mode floor of 4 ps, and the one endpoint under its func floor of 5.5 ps was the scan input of a spare flop
+  at +4.0 ps at FF (section Scan inputs and the ECO floors). The DAC lanes' output setup at SS is +1.9 ps and their
+  hold +3.8 ps; func hold at FF is +4.0 ps, under release 1.1's +5.9 ps. The sign-off record (`runs/signoff.csv`)
+  for 1.2, the release run, the hand-off views and the integration notes' 1.2 figures are not yet made.
 - Static IR drop is judged against the block's 2.5%. With that limit, sign-off has judged the routed base layouts of
   the fourth and fifth 1.2 working builds: 2.22% on VDD on both, 1.97% and 1.98% on VSS, pass (run record "Release
   1.2", sections Fourth working build and Fifth working build). Release 1.1's layout, which measured 2.22% and 1.96%
-  against the earlier 3%, was not judged again, since its database is not at hand on this machine; no whole `make
-  signoff` run has reached sign-off since the limit changed.
+  against the earlier 3%, was not judged again, since its database is not at hand on this machine. The clean `make
+  signoff` of commit 7241403 measured 2.22% on VDD and 1.98% on VSS, pass.
 - The metal-only ECO stage has not yet produced a layout. On the first working build its route of the nine changed
   nets stopped with DRT-1231, and routing every signal net again in the same session ended with 634 markers. On the
   fourth build the route of the changed nets and their neighbours left 866 markers after its first pass, spread over
@@ -238,8 +238,9 @@ It would matter only for a core reset shorter than 14 cycles.
   trial). The XOR on a real ECO, its bad-input run on a resized cell and the trial's equivalence proof have not run.
   The XOR check itself was run on the release 1.1 GDS files: empty on all base layers, and failing on eight layers
   with one cell moved by a site.
-- Detailed routing at 12 threads has not been run twice on one global-route database (`make route-again` is written
-  and not run), so that a clean clone rebuilds a layout byte for byte is shown only up to the tree stage.
+- Detailed routing at 12 threads built the same routed layout twice from one global-route database, in the fifth
+  1.2 working build and in the clean clone of commit 7241403, on one machine (same MD5 sums from placement to the
+  filled layout); on another machine it has not been run.
 - Aims of release 1.1 that stay open: the `core_clk` port registers lie up to 40.04 ps from the mean at SS (aim 40,
   limit 50; release 1.0 had 31.8 ps); 2,399 hold buffers in release 1.1 and 2,369 at global route in the first 1.2
   build, against the aim of half of release 1.0's 3,353; the tree is still balanced on the placement estimate, and
