@@ -476,7 +476,7 @@ Clean make signoff of commit 7241403
 
 A clean clone of commit d53dbeb in a folder under /var/cache, on the machine of the fifth working build, on
 31 December 2026. ``make final NUM_CORES=8`` built every stage from the RTL to the routed, filled base layout; the
-clone was brought to commit eb071e4 before its global-route stage started and to commit 7241403 while it routed,
+clone was brought to commit eb071e4 before its global-route stage started and to commit 7241403 while its global-route stage ran,
 which change only the ECO round's script and comments, so nothing that the stages read changed. ``make signoff
 NUM_CORES=8`` then rebuilt nothing before the ECO stage (its build step took 30 s) and ran the ECO stage, sign-off
 and the project's own checks.
@@ -486,7 +486,7 @@ and the project's own checks.
   (``5_2_route.odb`` ``e18b20fa``, ``6_1_fill.odb`` ``1f619641``). Detailed routing at 12 threads thus built the
   same layout twice from one global-route database, on one machine in two folders; another machine has not built it.
 * Detailed route: 26,127 violations after the first pass, then 2,171, 959, 7 and 0, as in the fifth build; the stage
-  ran from about 03:08 to 05:00.
+  ran from about 03:08 to 04:57 (about 109 minutes).
 * ECO stage (1,582 s): ``11102 scan inputs left to the shift-mode step``, ``No hold violations found``, no other
   step acted; ``0 cells added, 0 resized, 0 moved, 0 removed, 0 nets rerouted``; judgement before and after: func
   setup +1.9 ps at SS and +3.1 ps at FF, func hold +3.8 and +4.0 ps, shift setup +799.9 and +868.5 ps, shift hold
